@@ -1,0 +1,410 @@
+=========================
+Halfmoon-DPD specification
+=========================
+
+Halfmoon-DPD is the digital predistorter of one transmit path. It takes one
+complex sample every six core clocks from crest-factor reduction, builds up to
+``SLOTS`` basis terms from that sample and from its own history, weights them
+with the active coefficient set, and hands the result to the DAC interface
+exactly 37 core clocks later. Eight copies sit in a row on the chip, and the
+capture bus of the observation path runs straight through each of them.
+
+The basis recursion and its index encoding follow "DSP Hardware Tradeoffs for
+Digital Predistortion based on Pruned Volterra Series", section II.B (type I
+and type II operations and the three-field dictionary), carried out here in
+fixed point. The reference model is ``model/halfmoon_dpd.py``. Where this
+document and the model disagree, the model is wrong and must be fixed.
+
+``SLOTS`` is a parameter of ``halfmoon_dpd`` (an even value from 8 to 16). Its
+value is set from the first full synthesis, see the trial synthesis record in
+``runs/``.
+
+Ports
+=====
+
+All ports are synchronous to ``clk`` except the AXI4-Lite ports and
+``aresetn``, which are synchronous to ``aclk``. ``aclk`` is ``clk`` divided by
+two outside the block, and every rising edge of ``aclk`` coincides with a
+rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1105.92 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, synchronous
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 552.96 MHz
+   * - ``aresetn``
+     - in
+     - 1
+     - ``aclk``
+     - AXI4-Lite reset, active low, synchronous
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk``
+     - input sample, I in bits 15:0, Q in bits 31:16
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - input sample valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - high in the first cycle of each frame
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - output sample, I in bits 15:0, Q in bits 31:16
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - output sample valid (no TREADY)
+   * - ``cap_in_data``, ``cap_in_valid``
+     - in
+     - 128, 1
+     - ``clk``
+     - capture bus from the west neighbour
+   * - ``cap_out_data``, ``cap_out_valid``
+     - out
+     - 128, 1
+     - ``clk``
+     - capture bus to the east neighbour
+   * - ``s_axi_awaddr``, ``s_axi_awprot``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, in, out
+     - 12, 3, 1, 1
+     - ``aclk``
+     - write address
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``aclk``
+     - write data
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``aclk``
+     - write response
+   * - ``s_axi_araddr``, ``s_axi_arprot``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, in, out
+     - 12, 3, 1, 1
+     - ``aclk``
+     - read address
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``aclk``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - either
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - either
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - either
+     - scan chain outputs, tied low in the RTL and connected by scan insertion
+
+``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wstrb`` are accepted and not
+used. Every write writes the whole 32-bit word.
+
+Sample stream
+=============
+
+A free-running frame counter divides time into frames of six ``clk`` cycles,
+starting when the core reset ends. ``s_axis_tready`` is high only in the first
+cycle of a frame, and only when the core is out of reset. A sample is accepted
+at a rising edge of ``clk`` at which both ``s_axis_tvalid`` and
+``s_axis_tready`` are high. A frame in which no sample is accepted is a bubble.
+Bubbles are legal in any number and at any place.
+
+The result of a sample accepted at edge A is presented so that
+``m_axis_tvalid`` is high, with the result on ``m_axis_tdata``, at edge A + 37
+and only then. The latency is 37 clocks for every table, every swap and every
+bubble pattern. ``m_axis_tvalid`` is high for exactly one cycle per accepted
+sample, and the outputs leave in the order in which samples were accepted. The
+sink has no way to stall the block.
+
+Basis construction
+==================
+
+A set is ``SLOTS`` entries in table order, numbered from 1. Each entry has an
+18-bit complex coefficient and three 5-bit index fields f1, f2 and f3. The
+entry of number r gives basis b_r(n) of sample n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Fields
+     - Kind
+     - Basis b_r(n)
+   * - r = 1
+     - ignored
+     - input
+     - x(n) shifted left by 2 bits
+   * - r >= 2
+     - all zero
+     - unused
+     - zero
+   * - r >= 2
+     - f3 = 0, 1 <= f1 < r, 1 <= f2 <= 31
+     - delay
+     - b_f1 of f2 accepted samples ago
+   * - r >= 2
+     - 1 <= f1, f2, f3 < r
+     - product
+     - b_f1(n) * b_f2(n) * conj(b_f3(n))
+
+A set is legal when every entry matches one row of this table, it has at most
+four product entries and at most 12 delay entries. With ``SLOTS`` at 12 or
+less, the delay count can never exceed 11. An illegal set is refused when it
+is loaded, and the active set stays in use.
+
+Product entries are numbered q = 1 to 4 in table order. The level of the
+input and of an unused entry is 0, the level of product q is q, and the level
+of a delay entry is the level of the basis it delays.
+
+The output is
+
+    y(n) = sum over r of c_r * b_r(n)
+
+Arithmetic
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (I, Q)
+     - Format
+   * - input sample x
+     - 16, 16
+     - Q1.15
+   * - basis b
+     - 18, 18
+     - Q1.17
+   * - coefficient c
+     - 18, 18
+     - Q4.14
+   * - coefficient product
+     - 37, 37
+     - Q6.31, exact
+   * - accumulator
+     - 48, 48
+     - Q17.31
+   * - output y
+     - 16, 16
+     - Q1.15
+
+All values are two's complement. The input basis is b_1 = x * 4, which is
+exact.
+
+A basis product of complex values a and b forms its real and imaginary parts
+exactly as integers,
+
+    re = a.re * b.re - a.im * b.im
+    im = a.re * b.im + a.im * b.re
+
+and then reduces each part to Q1.17 by ``round_sat(v, 17, 18)``. The product
+with a conjugate is formed directly as
+
+    re = a.re * b.re + a.im * b.im
+    im = a.im * b.re - a.re * b.im
+
+and never by negating b.im, because the negation of -1.0 does not fit in 18
+bits. A product entry computes p = round_sat(b_f1 * b_f2) and then
+b_r = round_sat(p * conj(b_f3)).
+
+``round_sat(v, k, w)`` divides v by 2^k, rounding to the nearest integer with
+ties to the even integer, and then limits the result to the signed w-bit range
+[-2^(w-1), 2^(w-1) - 1]. For example, with k = 2, 6 gives 2 (1.5 rounds to
+2), 10 gives 2 (2.5 rounds to 2), -6 gives -2 and -10 gives -2.
+
+Coefficient products c_r * b_r are formed exactly with the same complex
+formula. The accumulator is the exact sum over all ``SLOTS`` entries (no
+overflow is possible in 48 bits). Each part of the output is
+``round_sat(acc, 16, 16)``.
+
+With a single entry 1 coefficient of 1.0 (``0x04000`` real, zero imaginary)
+and every other entry unused, y(n) = x(n).
+
+History and restarts
+====================
+
+The history advances by accepted samples, not by frames. Each sample carries
+a history index s, counted from a restart. A delay entry of sample s with
+delay m returns b_f1 of the sample with history index s - m when s - m >= 0,
+and zero otherwise. The value returned is the basis as that earlier sample
+computed it (so a delay of a delayed basis sees that basis's own zeros).
+
+The history restarts in two cases.
+
+* When the core reset ends, the first accepted sample gets s = 0.
+* When an activation changes any index field of any entry compared with the
+  current set, the first sample that uses the new set gets s = -4. The four
+  samples with negative s have every delay basis at zero and are never
+  returned by a later delay, because delays only reach samples with s >= 0.
+
+An activation that changes only coefficients leaves the history running: the
+first sample that uses the new set continues the count.
+
+Set store
+=========
+
+The set store is two banks, numbered 0 and 1. At any time one is active and
+the other is idle. Each bank holds 16 sets of 8 rows of 128 bits. A set uses
+its first ``SLOTS``/2 rows. Row k of a set holds entries 2k + 1 (words 0 and
+1) and 2k + 2 (words 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 27:23
+     - Bits 22:18
+     - Bits 17:0
+   * - 0 and 2
+     - f2
+     - f1
+     - coefficient real part
+   * - 1 and 3
+     - (stored, unused)
+     - f3
+     - coefficient imaginary part
+
+Bits that this table does not name are stored and read back, and are not used
+by the datapath.
+
+Software reaches only the idle bank. The bank has no write mask, so words 0 to
+2 of a row are collected in a row buffer, and a write of word 3 writes the
+whole row at its own address with the buffered words 0 to 2. Software should
+therefore write a row in the order word 0, 1, 2, 3. A read of any word reads
+the row from the idle bank.
+
+Activation
+==========
+
+A write to ``ACTIVATE`` starts an activation. With ``SWAP`` = 1 the idle bank
+is loaded and becomes the active bank. With ``SWAP`` = 0 the set is reloaded
+from the active bank and the bank roles do not change. The activation runs in
+this order.
+
+#. With ``SWAP`` = 1, the idle bank is taken away from software at once.
+   Set-store reads and writes wait from this point until the activation ends.
+#. The set's rows are read into the spare table copy and checked.
+#. If the set is illegal, it is refused. Nothing else changes, the bank roles
+   stay as they were and the write response is ``SLVERR``.
+#. If the set is legal, the block uses it from the next accepted sample on,
+   and the bank roles change at the same frame boundary. Samples already in
+   flight finish with the old set. The write response is ``OKAY``, and it is
+   sent only after the roles have changed.
+
+The write response therefore follows the switch. Every sample accepted before
+the AW and W handshake of the ``ACTIVATE`` write uses the old set, and every
+sample accepted after ``s_axi_bvalid`` rises uses the new one. No sample is
+dropped and no frame is lost, so the stream continues at full rate through an
+activation. A later write to ``ACTIVATE`` waits until the earlier one has
+ended.
+
+Register map
+============
+
+The register file is on ``aclk``. Addresses are byte addresses in a 4 KB
+window, and only aligned 32-bit accesses are defined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``0x000``
+     - ``INFO``
+     - RO
+     - bits 7:0 ``SLOTS``, bits 15:8 number of sets (16), bits 23:16 latency
+       (37)
+   * - ``0x004``
+     - ``ACTIVATE``
+     - RW
+     - bits 3:0 ``SET``, bit 8 ``SWAP``. A write starts an activation. A read
+       returns the last value written.
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - bit 0 active bank, bits 7:4 active set, bit 8 last activation refused,
+       bit 9 core reset seen since the last read of ``STATUS`` (cleared by
+       that read)
+   * - ``0x800`` to ``0xFFF``
+     - set store
+     - RW
+     - idle bank; address = ``0x800`` + set * ``0x80`` + row * ``0x10`` +
+       word * 4
+
+A read of any other address returns zero with ``SLVERR``, and a write to one
+is ignored with ``SLVERR``.
+
+The core reset sets the active bank and the active set to 0. Either reset
+clears the refused flag. The contents of both banks survive both resets.
+
+Resets
+======
+
+``rst_n`` resets the core side alone. While it is low the core drops every
+sample in flight, holds ``s_axis_tready`` and ``m_axis_tvalid`` low, clears the
+frame counter and the history, clears both table copies (so that every
+coefficient is zero and the output is zero until a set is activated) and sets
+the active bank to 0. A pending activation ends. The AXI slave accepts no new
+address while the core is in reset. A transfer that it has already accepted
+and that needs the core (``ACTIVATE`` or the set store) is answered with
+``SLVERR``. The AXI side is told of every core reset, including one that lasts
+a single ``clk`` cycle between two ``aclk`` edges, and ``STATUS`` bit 9 is
+set.
+
+``aresetn`` resets the AXI side alone. While it is low, every AXI4-Lite
+output is low. The core keeps its active set and carries on, and an
+activation that has already reached the core completes without its response.
+
+The capture pipe has no reset, so a reset of one instance never cuts the row.
+
+Capture bus
+===========
+
+``cap_out_data`` and ``cap_out_valid`` equal ``cap_in_data`` and
+``cap_in_valid`` two ``clk`` cycles earlier, whatever the state of either
+reset.
+
+Test
+====
+
+With ``scan_en`` high, every register of the block is in one of eight scan
+chains between ``scan_in[i]`` and ``scan_out[i]``, and the SRAM chip enables
+are held off. Scan shift runs at 100 MHz on both clocks. In functional mode
+``scan_en`` is low.
