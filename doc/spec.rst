@@ -368,8 +368,9 @@ window, and only aligned 32-bit accesses are defined.
      - idle bank; address = ``0x800`` + set * ``0x80`` + row * ``0x10`` +
        word * 4
 
-A read of any other address returns zero with ``SLVERR``, and a write to one
-is ignored with ``SLVERR``.
+A write to ``INFO`` or ``STATUS`` is ignored with ``OKAY``. A read of an
+address that the table does not name returns zero with ``SLVERR``, and a write
+to one is ignored with ``SLVERR``. Address bits 1:0 are ignored.
 
 The core reset sets the active bank and the active set to 0. Either reset
 clears the refused flag. The contents of both banks survive both resets.

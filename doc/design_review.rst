@@ -1,0 +1,134 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, against the statement of work
+alone. Each finding below was shown with a concrete failing case. The plan was
+changed for every one of them, and each is covered by a bench run or a flow
+run. Bench runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - CFR sends a sample every frame and software swaps sets. Draining the
+       pipeline held ``s_axis_tready`` low for up to six frames, the DAC got a
+       hole and the backlog never cleared.
+     - serious
+     - Two table copies and a tag per sample. The new copy applies from the
+       next accepted sample, and the old one is released after its last
+       sample passes cycle 34.
+     - ``test=workload``: full rate with coefficient-only and index-changing
+       activations, every output against the model, output count and cycles
+       per sample
+   * - R2
+     - The loader and AXI shared a single-port bank during a swap, so a write
+       in the same clock was lost and a second swap flipped the roles twice.
+     - serious
+     - The incoming bank leaves AXI at the request, set-store accesses wait,
+       the response is held until the roles have changed, and a second
+       activation waits for the first.
+     - ``test=activate``: row writes back to back around two activations,
+       read-back of both banks, active table against the model
+   * - R3
+     - A one-cycle ``rst_n`` between two ``aclk`` edges was invisible to the
+       AXI side, so an outstanding read never completed.
+     - serious
+     - The core sets a reset flag that the AXI side clears after acting on
+       it.
+     - ``test=core_reset``: one-cycle ``rst_n`` on an odd ``clk`` edge with a
+       read and a write outstanding, ``SLVERR`` and a live bus afterwards
+   * - R4
+     - Three history banks stacked are 100.8 um tall in a 113 um outline that
+       also holds the set-store band.
+     - serious
+     - The banks stand side by side in the middle band with 5 um pin
+       channels.
+     - first floorplan, its picture and the CI floorplan check
+   * - R5
+     - Two set-store banks side by side need 168 um of a 170 um width, and a
+       mirrored stack puts 267 pins against the north pins.
+     - serious
+     - The banks are stacked at the north centre with their pins facing one
+       shared channel, and the clock and reset pins leave their span.
+     - first floorplan and the congestion map at global route
+   * - R6
+     - 170 x 113 um at 54% leaves 0.081 um2 for each non-scan cell, less than
+       a NAND2.
+     - serious
+     - The outline is sized from the first synthesis with scan flops counted.
+     - trial synthesis record in ``runs/``
+   * - R7
+     - Table x, x delayed by 1, b2 * x * conj(x). The delay line's prefetch
+       held x(n) when phase 1 needed x(n-1).
+     - minor
+     - Delay values are copied into the sample's own basis registers at the
+       level time, and line write data comes from the basis registers.
+     - ``test=tables`` and ``test=model`` with those two tables
+   * - R8
+     - One more operand register made the product loop 8 deep, and phase 2
+       read phase 1's result of a sample six frames older.
+     - minor
+     - The operand select closes in one cycle. Spare clocks go only into the
+       MAC.
+     - ``test=tables``: four dependent product slots at full rate
+   * - R9
+     - At about 3,400 cells a slot the sizing rule picks 8 slots, not 10.
+     - minor
+     - The first synthesis decides, and the specification lists the tables
+       that no longer fit.
+     - trial synthesis record in ``runs/``
+   * - R10
+     - The kit's memory models are single-port and OR new data into old, so a
+       line read x(0) OR x(32) after wrapping.
+     - minor
+     - Own models from the Liberty pins, named in the sign-off
+       configuration.
+     - runs longer than 32 samples with delays up to 31, and the sign-off
+       ``macros`` check
+   * - R11
+     - Input ``0x8000_0000`` with x * x * conj(x). Negating the imaginary part
+       of -j wrapped in 18 bits and the result saturated to ``0x1FFFF``.
+     - minor
+     - The conjugate is folded into the second multiply.
+     - ``test=tables`` and the model's unit test, at full scale
+   * - R12
+     - After a reset or an index change, the m = 1 path and the prefetch
+       registers gave the first new sample a value from before the restart.
+     - minor
+     - The fill mask is applied where the value is used, and the prefetch
+       registers clear on every restart.
+     - ``test=core_reset`` and ``test=bubbles``: first outputs after each
+       kind of restart
+   * - R13
+     - A table register gated by its load strobe alone got no clock during
+       ``rst_n``, so old coefficients survived a reset.
+     - minor
+     - The reset is part of the gated register's enable.
+     - ``test=core_reset``: zero output until the next activation, and the
+       gate-level runs from random states
+   * - R14
+     - One instance held in ``rst_n`` dropped the observation samples of
+       every path upstream.
+     - minor
+     - The capture pipe has no reset.
+     - capture traffic through ``test=core_reset``, and the four-state run
+       with ``cap_in_valid`` driven during reset
+   * - R15
+     - With ``rst_n`` used straight from the pin, every reset flop was a port
+       register held to 45 ps of the mean clock arrival.
+     - minor
+     - Each reset is registered beside its pin.
+     - sign-off ``clocks`` check
+   * - R16
+     - Scan flop clock-to-output and setup with the clock derate left about
+       700 ps per cycle, not 760.
+     - minor
+     - Pipeline cuts are made against 700 ps.
+     - placed timing at the slow corner with scan flops in

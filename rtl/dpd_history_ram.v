@@ -1,0 +1,32 @@
+// One delay history bank, fakeregfile_128x64 with both enables held off during scan shift.
+module dpd_history_ram (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [35:0] read_data,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [35:0] write_data
+);
+
+    // A basis is 36 bits, so the upper 28 bits of each word are masked off and never read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    fakeregfile_128x64 u_ram (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (read_enable & ~scan_en),
+        .wen_in    (write_enable & ~scan_en),
+        .raddr_in  (read_address),
+        .waddr_in  (write_address),
+        .wdata_in  ({28'd0, write_data}),
+        .wmask_in  ({28'd0, {36{1'b1}}}),
+        .rdata_out (word)
+    );
+
+    assign read_data = word[35:0];
+
+endmodule

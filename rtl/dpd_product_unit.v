@@ -1,0 +1,200 @@
+// Three-operand basis product b_a * b_b * conj(b_c), seven register stages from operand select to
+// the basis registers, so that a result lands exactly as the next product phase issues. Each
+// complex multiply splits its second operand into a signed upper and an unsigned lower half of
+// nine bits: the first stage forms the eight partial products and the second adds them exactly.
+// The conjugate is folded into the signs of the second multiply, because negating -1.0 overflows.
+module dpd_product_unit #(
+    parameter SLOTS = 12
+) (
+    input  wire                     clk,
+    input  wire                     core_rst_n,
+    input  wire                     scan_en,
+
+    input  wire                     issue,
+    input  wire [5:0]               issue_context,
+    input  wire [SLOTS-1:0]         select_a,
+    input  wire [SLOTS-1:0]         select_b,
+    input  wire [SLOTS-1:0]         select_c,
+    input  wire [6*SLOTS*36-1:0]    basis,
+
+    output wire [35:0]              result
+);
+
+    // x times the signed upper nine bits of an 18-bit operand
+    function automatic [26:0] upper_product(input [17:0] x, input [8:0] upper);
+        upper_product = $signed(x) * $signed(upper);
+    endfunction
+
+    // x times the unsigned lower nine bits
+    function automatic [26:0] lower_product(input [17:0] x, input [8:0] lower);
+        lower_product = $signed(x) * $signed({1'b0, lower});
+    endfunction
+
+    // (upper sum) * 512 + (lower sum), exact in 37 bits
+    function automatic [36:0] combine(input [27:0] upper, input [27:0] lower);
+        combine = {upper, 9'd0} + {{9{lower[27]}}, lower};
+    endfunction
+
+    function automatic [27:0] add27(input [26:0] x, input [26:0] y);
+        add27 = {x[26], x} + {y[26], y};
+    endfunction
+
+    function automatic [27:0] sub27(input [26:0] x, input [26:0] y);
+        sub27 = {x[26], x} - {y[26], y};
+    endfunction
+
+    // Round half to even to Q1.17 and saturate
+    function automatic [17:0] round_basis(input [36:0] value);
+        reg        round_up;
+        reg [20:0] rounded;
+        begin
+            round_up = value[16] & ((|value[15:0]) | value[17]);
+            rounded = {value[36], value[36:17]} + {20'd0, round_up};
+            if (rounded[20:17] == 4'b0000 || rounded[20:17] == 4'b1111) begin
+                round_basis = rounded[17:0];
+            end else if (rounded[20]) begin
+                round_basis = 18'h20000;
+            end else begin
+                round_basis = 18'h1ffff;
+            end
+        end
+    endfunction
+
+    // Stage valid bits drive the clock gates
+    reg [4:0] stage_valid;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            stage_valid <= 5'd0;
+        end else begin
+            stage_valid <= {stage_valid[3:0], issue};
+        end
+    end
+
+    wire [5:0] stage_enable = {stage_valid, issue};
+    wire [5:0] stage_clk;
+
+    genvar s;
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : stage_gate
+            dpd_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (stage_enable[s]),
+                .scan_en     (scan_en),
+                .gated_clk   (stage_clk[s])
+            );
+        end
+    endgenerate
+
+    // Operand select, context first and then slot
+    reg [SLOTS*36-1:0] context_basis;
+    reg [35:0] next_a;
+    reg [35:0] next_b;
+    reg [35:0] next_c;
+
+    always @* begin : operand_select
+        integer c;
+        integer r;
+
+        context_basis = {SLOTS*36{1'b0}};
+        for (c = 0; c < 6; c = c + 1) begin
+            context_basis = context_basis | ({SLOTS*36{issue_context[c]}} & basis[c*SLOTS*36 +: SLOTS*36]);
+        end
+
+        next_a = 36'd0;
+        next_b = 36'd0;
+        next_c = 36'd0;
+        for (r = 0; r < SLOTS; r = r + 1) begin
+            next_a = next_a | ({36{select_a[r]}} & context_basis[r*36 +: 36]);
+            next_b = next_b | ({36{select_b[r]}} & context_basis[r*36 +: 36]);
+            next_c = next_c | ({36{select_c[r]}} & context_basis[r*36 +: 36]);
+        end
+    end
+
+    reg [35:0] operand_a;
+    reg [35:0] operand_b;
+    reg [35:0] operand_c;
+
+    always @(posedge stage_clk[0]) begin
+        operand_a <= next_a;
+        operand_b <= next_b;
+        operand_c <= next_c;
+    end
+
+    // First multiply, partial products
+    reg [26:0] first_rr_upper;
+    reg [26:0] first_rr_lower;
+    reg [26:0] first_ii_upper;
+    reg [26:0] first_ii_lower;
+    reg [26:0] first_ri_upper;
+    reg [26:0] first_ri_lower;
+    reg [26:0] first_ir_upper;
+    reg [26:0] first_ir_lower;
+    reg [35:0] first_conj;
+
+    always @(posedge stage_clk[1]) begin
+        first_rr_upper <= upper_product(operand_a[17:0], operand_b[17:9]);
+        first_rr_lower <= lower_product(operand_a[17:0], operand_b[8:0]);
+        first_ii_upper <= upper_product(operand_a[35:18], operand_b[35:27]);
+        first_ii_lower <= lower_product(operand_a[35:18], operand_b[26:18]);
+        first_ri_upper <= upper_product(operand_a[17:0], operand_b[35:27]);
+        first_ri_lower <= lower_product(operand_a[17:0], operand_b[26:18]);
+        first_ir_upper <= upper_product(operand_a[35:18], operand_b[17:9]);
+        first_ir_lower <= lower_product(operand_a[35:18], operand_b[8:0]);
+        first_conj <= operand_c;
+    end
+
+    // First multiply, exact sums
+    reg [36:0] first_re;
+    reg [36:0] first_im;
+    reg [35:0] sum_conj;
+
+    always @(posedge stage_clk[2]) begin
+        first_re <= combine(sub27(first_rr_upper, first_ii_upper), sub27(first_rr_lower, first_ii_lower));
+        first_im <= combine(add27(first_ri_upper, first_ir_upper), add27(first_ri_lower, first_ir_lower));
+        sum_conj <= first_conj;
+    end
+
+    // First rounding
+    reg [35:0] partial;
+    reg [35:0] partial_conj;
+
+    always @(posedge stage_clk[3]) begin
+        partial <= {round_basis(first_im), round_basis(first_re)};
+        partial_conj <= sum_conj;
+    end
+
+    // Second multiply by the conjugate, partial products
+    reg [26:0] second_rr_upper;
+    reg [26:0] second_rr_lower;
+    reg [26:0] second_ii_upper;
+    reg [26:0] second_ii_lower;
+    reg [26:0] second_ir_upper;
+    reg [26:0] second_ir_lower;
+    reg [26:0] second_ri_upper;
+    reg [26:0] second_ri_lower;
+
+    always @(posedge stage_clk[4]) begin
+        second_rr_upper <= upper_product(partial[17:0], partial_conj[17:9]);
+        second_rr_lower <= lower_product(partial[17:0], partial_conj[8:0]);
+        second_ii_upper <= upper_product(partial[35:18], partial_conj[35:27]);
+        second_ii_lower <= lower_product(partial[35:18], partial_conj[26:18]);
+        second_ir_upper <= upper_product(partial[35:18], partial_conj[17:9]);
+        second_ir_lower <= lower_product(partial[35:18], partial_conj[8:0]);
+        second_ri_upper <= upper_product(partial[17:0], partial_conj[35:27]);
+        second_ri_lower <= lower_product(partial[17:0], partial_conj[26:18]);
+    end
+
+    // Second multiply, exact sums: re = pr*cr + pi*ci, im = pi*cr - pr*ci
+    reg [36:0] second_re;
+    reg [36:0] second_im;
+
+    always @(posedge stage_clk[5]) begin
+        second_re <= combine(add27(second_rr_upper, second_ii_upper), add27(second_rr_lower, second_ii_lower));
+        second_im <= combine(sub27(second_ir_upper, second_ri_upper), sub27(second_ir_lower, second_ri_lower));
+    end
+
+    // Second rounding, written straight into the basis registers
+    assign result = {round_basis(second_im), round_basis(second_re)};
+
+endmodule
