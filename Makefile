@@ -1,0 +1,98 @@
+# Halfmoon-DPD build, from RTL to GDS and the hand-off views
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_CONFIG = flow/config.mk
+WORK = build/flow
+RESULTS = $(WORK)/results/asap7/halfmoon_dpd/base
+STAMPS = $(WORK)/stamps
+VIEWS = build/views
+export FLOW_HOME DESIGN_CONFIG
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. Yosys would map every flop to DFFHQx4, which has
+# no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK) \
+	NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
+STAMP = flow/stamp
+
+.PHONY: all synth floorplan place cts route final signoff ci-flow clean FORCE
+all: final views
+
+# Each stage runs again only when its stamp changes, and a stamp changes only with the content of the stage's
+# inputs: the settings that ORFS reads in that stage, the scripts that they name and the database before it.
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) synth $@ 'DONT_USE_CELLS=$(DONT_USE)'
+
+# SLVT is kept out of synthesis, which would otherwise spend more than the SLVT allowance on paths that meet
+# timing. Repair after placement may still use it.
+$(RESULTS)/1_synth.odb: DONT_USE += *_ASAP7_75t_SL
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	@$(STAMP) floorplan $@ $< $(wildcard flow/floorplan/*.tcl) 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+# Placement
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) place $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(ORFS) do-place
+
+# CI stops after global placement, where the scan chains are stitched.
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Clock tree
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	@$(STAMP) cts $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+# Routing
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) route $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route
+
+# GDS
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) final $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+# Hand-off views
+include flow/views.mk
+
+# Sign-off, after everything else
+signoff: final views
+	signoff run signoff/halfmoon_dpd.toml
+
+clean:
+	rm -rf $(WORK) $(VIEWS)
+
+FORCE:

@@ -1,0 +1,67 @@
+# SRAM clocks, aclk padding and timing repair after the tree
+
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+
+# SRAM clocks onto the register tree
+# Each SRAM clock pin joins the leaf net, among those its own clock net feeds through buffers, whose driver is
+# nearest. The SRAM is then clocked with the registers around it.
+foreach {iterm root} $::sram_clock_pins {
+    set pending [list $root]
+    set best ""
+    set best_distance 0
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set master [[$load getInst] getMaster]
+            if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+                set output [[[$load getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            } elseif {[$master isSequential]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    utl::info FLW 922 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# aclk root padding
+# aclk has few registers, so its tree is far shorter than the one of clk. Buffers at its root bring its mean
+# arrival up to that of clk, because the two clocks time paths against each other.
+set aclk_root [[$block findBTerm aclk] getNet]
+lassign [[lindex [$aclk_root getBTerms] 0] getFirstPinLocation] found port_x port_y
+for {set i 0} {$i < 40} {incr i} {
+    set clk_mean [mean_clock_arrival clk slow]
+    set aclk_mean [mean_clock_arrival aclk slow]
+    if {$aclk_mean > $clk_mean - 10} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$aclk_root getName] \
+        -buffer_name aclk_pad_$i -net_name aclk_pad_$i \
+        -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+    estimate_parasitics -placement
+}
+utl::info FLW 923 [format "mean clock arrival at slow: clk %.1f ps, aclk %.1f ps, after %d pad buffers" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow] $i]
+
+# Port budgets against the tree
+source $::env(HALFMOON_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

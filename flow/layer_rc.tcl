@@ -1,0 +1,8 @@
+# Layer parasitics of the platform, with M8 and M9
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives the power layers no resistance, and the grid analysis stops on that (PSM-0021). These are
+# the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

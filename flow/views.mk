@@ -1,0 +1,44 @@
+# Hand-off views and the two checks on the timing models, included by the Makefile
+
+VIEW_CORNERS = ss tt ff
+VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS)/halfmoon_dpd_%.lib)
+VIEW_COPIES = $(VIEWS)/halfmoon_dpd.gds $(VIEWS)/halfmoon_dpd.v $(VIEWS)/halfmoon_dpd.spef \
+	$(VIEWS)/halfmoon_dpd_func.sdc $(VIEWS)/halfmoon_dpd_shift.sdc
+VIEW_SCRIPT = flow/views/write_views.tcl
+
+.PHONY: views check-models check-abutment
+views: $(VIEWS)/halfmoon_dpd.lef $(VIEW_MODELS) $(VIEW_COPIES)
+
+# Layout, netlist and parasitics as the flow left them
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+$(VIEWS)/halfmoon_dpd.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/halfmoon_dpd.v $(VIEWS)/halfmoon_dpd.spef: $(VIEWS)/halfmoon_dpd.%: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.$* $@
+
+$(VIEWS)/halfmoon_dpd_%.sdc: constraints/halfmoon_dpd_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Abstract with the M9 supply pins
+$(VIEWS)/halfmoon_dpd.lef: $(RESULTS)/6_final.gds $(VIEW_SCRIPT)
+	$(ORFS) run RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_lef VIEWS_DIR=$(VIEWS) VIEWS_LEF=$@
+
+# Liberty models, each written in a session with only its own corner loaded
+$(VIEWS)/halfmoon_dpd_%.lib: $(RESULTS)/6_final.gds $(VIEWS)/halfmoon_dpd.spef $(VIEWS)/halfmoon_dpd_func.sdc \
+		$(VIEW_SCRIPT)
+	$(ORFS) run RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_$* VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* \
+		VIEWS_SDC=$(VIEWS)/halfmoon_dpd_func.sdc VIEWS_SPEF=$(VIEWS)/halfmoon_dpd.spef
+
+# Model checks
+check-models: views
+	VIEWS_DIR=$(VIEWS) checks/model_match.sh $(VIEW_CORNERS)
+
+check-abutment: views
+	for corner in ss ff; do \
+		VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/halfmoon_dpd_func.sdc \
+			sta -no_init -no_splash -threads 4 -exit checks/abutment.tcl || exit 1; \
+	done

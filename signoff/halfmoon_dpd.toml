@@ -1,0 +1,59 @@
+include = "signoff/halfmoon_dpd.limits.toml"
+design = "design.json"
+
+# Both macros have only a typical Liberty view in the kit.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/models/fakeram_256x128.v"]
+
+[files]
+synth = "build/flow/results/asap7/halfmoon_dpd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/halfmoon_dpd/base/6_final.odb"
+gds = "build/flow/results/asap7/halfmoon_dpd/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/halfmoon_dpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/halfmoon_dpd_shift.sdc"]
+
+# Scan ports and clock drivers in functional mode
+# The scan ports carry nothing while scan_en is low, but the timer still sees the scan flops' SI inputs and the
+# chain outputs, so they take the core reset's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "aclk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis, and the eight chains are stitched after global placement"
