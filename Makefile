@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
 	NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 STAMP = flow/stamp
 
-.PHONY: all synth floorplan place cts route final signoff ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final signoff ci-flow clean test FORCE
 all: final views
 
 # Each stage runs again only when its stamp changes, and a stamp changes only with the content of the stage's
@@ -88,9 +88,32 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 # Hand-off views
 include flow/views.mk
 
-# Sign-off, after everything else
+# Sign-off, after everything else, with the project's own checks beside it
 signoff: final views
+	checks/scan_shift.sh
+	$(MAKE) check-models check-abutment
 	signoff run signoff/halfmoon_dpd.toml
+
+# Tests, as CI runs them with make -k test, so that every part runs and any failure fails the target
+TESTS = test-model test-signoff test-four-state test-early test-floorplan
+.PHONY: $(TESTS)
+test: $(TESTS)
+
+test-model:
+	python3 -m pytest -q tests
+
+test-signoff:
+	signoff run signoff/halfmoon_dpd.toml --only lock,design,bench,mutants
+
+test-four-state:
+	checks/four_state.sh
+
+test-early: ci-flow
+	signoff run signoff/halfmoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb
+
+test-floorplan: ci-flow
+	$(ORFS) run RUN_SCRIPT=flow/floorplan/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		FLOORPLAN_CHECK_DB=$(RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf $(WORK) $(VIEWS)

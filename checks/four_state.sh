@@ -22,7 +22,8 @@ for tool in iverilog vvp; do
 done
 
 # Build
-iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb tb/four_state_tb.v "${sources[@]}" tb/models/*.v \
+# Icarus has no $past, so the RTL's assertions are left to the Verilator bench.
+iverilog -g2012 -gno-assertions -o "$work/four_state.vvp" -s four_state_tb tb/four_state_tb.v "${sources[@]}" tb/models/*.v \
     >"$work/compile.log" 2>&1
 status=$?
 cat "$work/compile.log"

@@ -118,9 +118,8 @@ proc port_figures {} {
 
 # Timing set-up shared by both sides
 # write_timing_model sets the SDC's derates, port delays and loads aside while it measures, and it was given no
-# driving cells. Both sides are timed the same way. scan_en is held low, as in the functional mode.
+# driving cells. Both sides are timed the same way.
 proc read_constraints {sdc} {
-    unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
     set ::clock_tree_built 1
     set sdc_file [open $sdc]
     set constraints [read $sdc_file]
@@ -275,7 +274,7 @@ foreach key [lsort -index 0 -dictionary $keys] {
 set timed [lsort -unique [lmap key $keys {lindex $key 0}]]
 foreach port $flat_ports {
     if {$port ni $timed} {
-        puts "$port: no arc in the model and no timed path in the block"
+        puts "$port: untimed in both the model and the block"
     }
 }
 if {$compared == 0} {

@@ -69,7 +69,7 @@ done
 sources=(tb/scan_shift_tb.v "$netlist" "$work/cells.v" "$work/extra_cells.v" tb/models/*.v)
 if [ "$simulator" = verilator ]; then
     verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-        -O0 -CFLAGS -O0 --x-assign unique --x-initial unique --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
+        --x-assign unique --x-initial unique --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
         "${sources[@]}" >"$work/build.log" 2>&1 || fail "verilator stopped, see $work/build.log"
     run=("$work/obj/scan_shift" +verilator+rand+reset+2)
 else

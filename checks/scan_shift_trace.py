@@ -135,6 +135,7 @@ def trace(index, instances, nets, loads):
 
 
 def read_report(path):
+    """The database escapes brackets in names, the netlist does not."""
     chains = {}
     current = None
     with open(path) as handle:
@@ -148,9 +149,9 @@ def read_report(path):
             elif current is None:
                 fail(f"{path} does not start with a chain line")
             elif words[0] == "lockup":
-                chains[current]["lockups"].append(words[1])
+                chains[current]["lockups"].append(words[1].replace("\\", ""))
             else:
-                chains[current]["flops"].append(words[0])
+                chains[current]["flops"].append(words[0].replace("\\", ""))
     return chains
 
 

@@ -251,10 +251,13 @@ class Halfmoon:
         return OKAY
 
     def write(self, address, data):
+        address &= 0xFFC
         if address == ACTIVATE:
-            self.activate_value = data
+            self.activate_value = data & 0x10F
             return self.activate(data & 15, (data >> 8) & 1)
-        if address >= STORE_BASE and address % 4 == 0 and address < 0x1000:
+        if address in (INFO, STATUS):
+            return OKAY
+        if address >= STORE_BASE:
             row = (address - STORE_BASE) >> 4
             word = (address >> 2) & 3
             if word < 3:
@@ -265,6 +268,7 @@ class Halfmoon:
         return SLVERR
 
     def read(self, address):
+        address &= 0xFFC
         if address == INFO:
             return (self.slots | SETS << 8 | LATENCY << 16, OKAY)
         if address == ACTIVATE:
@@ -273,7 +277,7 @@ class Halfmoon:
             value = self.active_bank | self.active_set << 4 | self.refused << 8 | self.reset_seen << 9
             self.reset_seen = False
             return (value, OKAY)
-        if address >= STORE_BASE and address % 4 == 0 and address < 0x1000:
+        if address >= STORE_BASE:
             row = (address - STORE_BASE) >> 4
             return (self.banks[self.idle_bank()][row][(address >> 2) & 3], OKAY)
         return (0, SLVERR)

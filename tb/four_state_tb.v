@@ -127,14 +127,9 @@ module four_state_tb;
 
     // Check in the middle of every clk cycle
     reg checking = 1'b0;
-    integer edges = 0;
     integer checked_cycles = 0;
     integer unknown_output_data = 0;
     integer unknown_read_data = 0;
-
-    always @(posedge clk) begin
-        edges <= edges + 1;
-    end
 
     always @(negedge clk) begin
         if (checking) begin
@@ -175,7 +170,6 @@ module four_state_tb;
 
     // Sample and capture traffic, also during reset
     reg [31:0] random_state = 32'h1d87_2b41;
-    reg        stream_on = 1'b1;
 
     function [31:0] next_random(input [31:0] value);
         next_random = value ^ (value << 13);
@@ -185,7 +179,7 @@ module four_state_tb;
 
     always @(negedge clk) begin
         random_state = next_random(random_state);
-        s_axis_tvalid <= stream_on && random_state[2:0] != 3'd0;
+        s_axis_tvalid <= random_state[2:0] != 3'd0;
         s_axis_tdata <= random_state;
         cap_in_valid <= random_state[5];
         cap_in_data <= {4{random_state}};
@@ -315,7 +309,6 @@ module four_state_tb;
 
     // Sequence
     time check_start;
-    integer icg_count;
 
     initial begin
         // Both resets, with traffic on the sample and capture inputs

@@ -36,8 +36,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Functional constraints without driving cells
 # write_timing_model counts the clock port's driving cell into every arc, and at the top the chip's own tree
-# drives that port. scan_en is held low, as in the functional mode.
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+# drives that port.
 set ::clock_tree_built 1
 set sdc_file [open $::env(VIEWS_SDC)]
 set constraints [read $sdc_file]
