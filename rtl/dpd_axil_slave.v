@@ -3,7 +3,7 @@
 // to the set store over toggle handshakes. While the core reset flag is up no address is taken,
 // and accepted transfers that need the core are answered with SLVERR.
 module dpd_axil_slave #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire        aclk,
     input  wire        axi_rst_n,

@@ -3,7 +3,7 @@
 // time, from the input sample, the product unit, a delay value or zero, through a clock gate of
 // its own. The input sample register beside the pins loads on every clock.
 module dpd_basis_regs #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire                      clk,
     input  wire                      scan_en,

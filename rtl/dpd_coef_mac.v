@@ -1,9 +1,10 @@
 // Coefficient multiply-accumulate: one complex coefficient multiplier per slot, a two-level adder
 // tree and the output rounding. A sample's bases and its table copy's coefficients are registered
-// at cycle 31 after acceptance, and its result leaves the output register at cycle 36. Each
-// 18x18 multiply is split over two stages in the same way as in the product unit.
+// at cycle 31 after acceptance, the exact products two cycles later, and the result leaves the
+// output register at cycle 36. Each lane uses three real multiplies, with the sums they need
+// formed ahead of the operand registers.
 module dpd_coef_mac #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire                     clk,
     input  wire                     core_rst_n,
@@ -22,37 +23,9 @@ module dpd_coef_mac #(
     output reg                      m_axis_tvalid
 );
 
-    localparam GROUPS = (SLOTS + 3) / 4;
 
-    // x times the signed upper nine bits of an 18-bit operand
-    function automatic [26:0] upper_product(input [17:0] x, input [8:0] upper);
-        upper_product = $signed(x) * $signed(upper);
-    endfunction
-
-    // x times the unsigned lower nine bits
-    function automatic [26:0] lower_product(input [17:0] x, input [8:0] lower);
-        lower_product = $signed(x) * $signed({1'b0, lower});
-    endfunction
-
-    // (upper sum) * 512 + (lower sum), exact in 37 bits
-    function automatic [36:0] combine(input [27:0] upper, input [27:0] lower);
-        combine = {upper, 9'd0} + {{9{lower[27]}}, lower};
-    endfunction
-
-    function automatic [27:0] add27(input [26:0] x, input [26:0] y);
-        add27 = {x[26], x} + {y[26], y};
-    endfunction
-
-    function automatic [27:0] sub27(input [26:0] x, input [26:0] y);
-        sub27 = {x[26], x} - {y[26], y};
-    endfunction
-
-    function automatic [38:0] widen37(input [36:0] x);
-        widen37 = {{2{x[36]}}, x};
-    endfunction
-
-    function automatic [47:0] widen39(input [38:0] x);
-        widen39 = {{9{x[38]}}, x};
+    function automatic [47:0] widen37(input [36:0] x);
+        widen37 = {{11{x[36]}}, x};
     endfunction
 
     // Round half to even to Q1.15 and saturate
@@ -85,12 +58,17 @@ module dpd_coef_mac #(
         end
     end
 
-    wire [4:0] stage_enable = {stage_valid[3:0], start};
-    wire [4:0] stage_clk;
+    wire operand_load = start;
+    wire product_capture = stage_valid[1];
+
+    wire sum_capture = stage_valid[3];
+
+    wire [2:0] stage_enable = {sum_capture, product_capture, operand_load};
+    wire [2:0] stage_clk;
 
     genvar s;
     generate
-        for (s = 0; s < 5; s = s + 1) begin : stage_gate
+        for (s = 0; s < 3; s = s + 1) begin : stage_gate
             dpd_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (stage_enable[s]),
@@ -99,6 +77,21 @@ module dpd_coef_mac #(
             );
         end
     endgenerate
+
+    // The lane multiplies are timed as two-cycle paths from the operand registers to the product
+    // registers. This holds only while a capture comes exactly two cycles after a load, with no
+    // load in the cycle between, which one start per frame guarantees.
+    always @(posedge clk) begin
+        if (core_rst_n && product_capture) begin
+            assert ($past(operand_load, 2) && !$past(operand_load, 1));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_rst_n && sum_capture) begin
+            assert ($past(product_capture, 2) && !$past(product_capture, 1));
+        end
+    end
 
     // Bases of the sample's context
     reg [SLOTS*36-1:0] context_basis;
@@ -122,87 +115,56 @@ module dpd_coef_mac #(
     genvar r;
     generate
         for (r = 0; r < SLOTS; r = r + 1) begin : lane
-            reg [35:0] operand_basis;
-            reg [17:0] operand_re;
-            reg [17:0] operand_im;
+            wire signed [17:0] basis_re = context_basis[r*36 +: 18];
+            wire signed [17:0] basis_im = context_basis[r*36 + 18 +: 18];
+            wire signed [17:0] lane_coef_re = coef_re[r*18 +: 18];
+            wire signed [17:0] lane_coef_im = coef_im[r*18 +: 18];
+
+            // Operands with their sums, re = br*(cr+ci) - ci*(br+bi), im = br*(cr+ci) + cr*(bi-br)
+            reg signed [17:0] operand_basis_re;
+            reg signed [18:0] operand_basis_sum;
+            reg signed [18:0] operand_basis_difference;
+            reg signed [17:0] operand_coef_re;
+            reg signed [17:0] operand_coef_im;
+            reg signed [18:0] operand_coef_sum;
 
             always @(posedge stage_clk[0]) begin
-                operand_basis <= context_basis[r*36 +: 36];
-                operand_re <= coef_re[r*18 +: 18];
-                operand_im <= coef_im[r*18 +: 18];
+                operand_basis_re <= basis_re;
+                operand_basis_sum <= basis_re + basis_im;
+                operand_basis_difference <= basis_im - basis_re;
+                operand_coef_re <= lane_coef_re;
+                operand_coef_im <= lane_coef_im;
+                operand_coef_sum <= lane_coef_re + lane_coef_im;
             end
 
-            // Partial products, re = cr*br - ci*bi, im = cr*bi + ci*br
-            reg [26:0] rr_upper;
-            reg [26:0] rr_lower;
-            reg [26:0] ii_upper;
-            reg [26:0] ii_lower;
-            reg [26:0] ri_upper;
-            reg [26:0] ri_lower;
-            reg [26:0] ir_upper;
-            reg [26:0] ir_lower;
+            // Exact products, two cycles after the operands
+            reg signed [36:0] product_exact_re;
+            reg signed [36:0] product_exact_im;
 
             always @(posedge stage_clk[1]) begin
-                rr_upper <= upper_product(operand_re, operand_basis[17:9]);
-                rr_lower <= lower_product(operand_re, operand_basis[8:0]);
-                ii_upper <= upper_product(operand_im, operand_basis[35:27]);
-                ii_lower <= lower_product(operand_im, operand_basis[26:18]);
-                ri_upper <= upper_product(operand_re, operand_basis[35:27]);
-                ri_lower <= lower_product(operand_re, operand_basis[26:18]);
-                ir_upper <= upper_product(operand_im, operand_basis[17:9]);
-                ir_lower <= lower_product(operand_im, operand_basis[8:0]);
+                product_exact_re <= operand_basis_re * operand_coef_sum - operand_coef_im * operand_basis_sum;
+                product_exact_im <= operand_basis_re * operand_coef_sum + operand_coef_re * operand_basis_difference;
             end
 
-            // Exact products
-            reg [36:0] exact_re;
-            reg [36:0] exact_im;
-
-            always @(posedge stage_clk[2]) begin
-                exact_re <= combine(sub27(rr_upper, ii_upper), sub27(rr_lower, ii_lower));
-                exact_im <= combine(add27(ri_upper, ir_upper), add27(ri_lower, ir_lower));
-            end
-
-            assign product_re[r*37 +: 37] = exact_re;
-            assign product_im[r*37 +: 37] = exact_im;
+            assign product_re[r*37 +: 37] = product_exact_re;
+            assign product_im[r*37 +: 37] = product_exact_im;
         end
     endgenerate
 
-    // Adder tree, groups of four slots
-    reg [GROUPS*39-1:0] group_re_next;
-    reg [GROUPS*39-1:0] group_im_next;
-    always @* begin : group_sums
-        integer g;
-        integer k;
-
-        group_re_next = {GROUPS*39{1'b0}};
-        group_im_next = {GROUPS*39{1'b0}};
-        for (g = 0; g < GROUPS; g = g + 1) begin
-            for (k = 4*g; k < 4*g + 4 && k < SLOTS; k = k + 1) begin
-                group_re_next[g*39 +: 39] = group_re_next[g*39 +: 39] + widen37(product_re[k*37 +: 37]);
-                group_im_next[g*39 +: 39] = group_im_next[g*39 +: 39] + widen37(product_im[k*37 +: 37]);
-            end
-        end
-    end
-
-    reg [GROUPS*39-1:0] group_re;
-    reg [GROUPS*39-1:0] group_im;
-
-    always @(posedge stage_clk[3]) begin
-        group_re <= group_re_next;
-        group_im <= group_im_next;
-    end
-
+    // Sum of all lanes
+    // The sum is timed as a two-cycle path from the product registers to the accumulator, like
+    // the lane multiplies, because the products load once per frame.
     reg [47:0] sum_re;
     reg [47:0] sum_im;
 
     always @* begin : total_sum
-        integer g;
+        integer k;
 
         sum_re = 48'd0;
         sum_im = 48'd0;
-        for (g = 0; g < GROUPS; g = g + 1) begin
-            sum_re = sum_re + widen39(group_re[g*39 +: 39]);
-            sum_im = sum_im + widen39(group_im[g*39 +: 39]);
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            sum_re = sum_re + widen37(product_re[k*37 +: 37]);
+            sum_im = sum_im + widen37(product_im[k*37 +: 37]);
         end
     end
 
@@ -210,7 +172,7 @@ module dpd_coef_mac #(
     reg [47:0] accumulator_re;
     reg [47:0] accumulator_im;
 
-    always @(posedge stage_clk[4]) begin
+    always @(posedge stage_clk[2]) begin
         accumulator_re <= sum_re;
         accumulator_im <= sum_im;
     end

@@ -5,7 +5,7 @@
 // word itself for a delay of one). Delay values are masked to zero where the fill count says the
 // delayed sample does not exist.
 module dpd_delay_history #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire                      clk,
     input  wire                      core_rst_n,

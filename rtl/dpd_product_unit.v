@@ -1,10 +1,11 @@
 // Three-operand basis product b_a * b_b * conj(b_c), seven register stages from operand select to
 // the basis registers, so that a result lands exactly as the next product phase issues. Each
 // complex multiply splits its second operand into a signed upper and an unsigned lower half of
-// nine bits: the first stage forms the eight partial products and the second adds them exactly.
-// The conjugate is folded into the signs of the second multiply, because negating -1.0 overflows.
+// nine bits: the first stage forms the upper and lower sums of each part, and the second adds
+// them exactly. The conjugate is folded into the signs of the second multiply, because negating
+// -1.0 overflows.
 module dpd_product_unit #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire                     clk,
     input  wire                     core_rst_n,
@@ -20,27 +21,9 @@ module dpd_product_unit #(
     output wire [35:0]              result
 );
 
-    // x times the signed upper nine bits of an 18-bit operand
-    function automatic [26:0] upper_product(input [17:0] x, input [8:0] upper);
-        upper_product = $signed(x) * $signed(upper);
-    endfunction
-
-    // x times the unsigned lower nine bits
-    function automatic [26:0] lower_product(input [17:0] x, input [8:0] lower);
-        lower_product = $signed(x) * $signed({1'b0, lower});
-    endfunction
-
     // (upper sum) * 512 + (lower sum), exact in 37 bits
     function automatic [36:0] combine(input [27:0] upper, input [27:0] lower);
         combine = {upper, 9'd0} + {{9{lower[27]}}, lower};
-    endfunction
-
-    function automatic [27:0] add27(input [26:0] x, input [26:0] y);
-        add27 = {x[26], x} + {y[26], y};
-    endfunction
-
-    function automatic [27:0] sub27(input [26:0] x, input [26:0] y);
-        sub27 = {x[26], x} - {y[26], y};
     endfunction
 
     // Round half to even to Q1.17 and saturate
@@ -121,26 +104,25 @@ module dpd_product_unit #(
         operand_c <= next_c;
     end
 
-    // First multiply, partial products
-    reg [26:0] first_rr_upper;
-    reg [26:0] first_rr_lower;
-    reg [26:0] first_ii_upper;
-    reg [26:0] first_ii_lower;
-    reg [26:0] first_ri_upper;
-    reg [26:0] first_ri_lower;
-    reg [26:0] first_ir_upper;
-    reg [26:0] first_ir_lower;
+    // First multiply, upper and lower sums of each part over the halves of b
+    wire signed [17:0] a_re = operand_a[17:0];
+    wire signed [17:0] a_im = operand_a[35:18];
+    wire signed [8:0]  b_re_upper = operand_b[17:9];
+    wire signed [9:0]  b_re_lower = {1'b0, operand_b[8:0]};
+    wire signed [8:0]  b_im_upper = operand_b[35:27];
+    wire signed [9:0]  b_im_lower = {1'b0, operand_b[26:18]};
+
+    reg signed [27:0] first_re_upper;
+    reg signed [27:0] first_re_lower;
+    reg signed [27:0] first_im_upper;
+    reg signed [27:0] first_im_lower;
     reg [35:0] first_conj;
 
     always @(posedge stage_clk[1]) begin
-        first_rr_upper <= upper_product(operand_a[17:0], operand_b[17:9]);
-        first_rr_lower <= lower_product(operand_a[17:0], operand_b[8:0]);
-        first_ii_upper <= upper_product(operand_a[35:18], operand_b[35:27]);
-        first_ii_lower <= lower_product(operand_a[35:18], operand_b[26:18]);
-        first_ri_upper <= upper_product(operand_a[17:0], operand_b[35:27]);
-        first_ri_lower <= lower_product(operand_a[17:0], operand_b[26:18]);
-        first_ir_upper <= upper_product(operand_a[35:18], operand_b[17:9]);
-        first_ir_lower <= lower_product(operand_a[35:18], operand_b[8:0]);
+        first_re_upper <= a_re * b_re_upper - a_im * b_im_upper;
+        first_re_lower <= a_re * b_re_lower - a_im * b_im_lower;
+        first_im_upper <= a_re * b_im_upper + a_im * b_re_upper;
+        first_im_lower <= a_re * b_im_lower + a_im * b_re_lower;
         first_conj <= operand_c;
     end
 
@@ -150,8 +132,8 @@ module dpd_product_unit #(
     reg [35:0] sum_conj;
 
     always @(posedge stage_clk[2]) begin
-        first_re <= combine(sub27(first_rr_upper, first_ii_upper), sub27(first_rr_lower, first_ii_lower));
-        first_im <= combine(add27(first_ri_upper, first_ir_upper), add27(first_ri_lower, first_ir_lower));
+        first_re <= combine(first_re_upper, first_re_lower);
+        first_im <= combine(first_im_upper, first_im_lower);
         sum_conj <= first_conj;
     end
 
@@ -164,34 +146,33 @@ module dpd_product_unit #(
         partial_conj <= sum_conj;
     end
 
-    // Second multiply by the conjugate, partial products
-    reg [26:0] second_rr_upper;
-    reg [26:0] second_rr_lower;
-    reg [26:0] second_ii_upper;
-    reg [26:0] second_ii_lower;
-    reg [26:0] second_ir_upper;
-    reg [26:0] second_ir_lower;
-    reg [26:0] second_ri_upper;
-    reg [26:0] second_ri_lower;
+    // Second multiply by the conjugate, re = pr*cr + pi*ci, im = pi*cr - pr*ci
+    wire signed [17:0] p_re = partial[17:0];
+    wire signed [17:0] p_im = partial[35:18];
+    wire signed [8:0]  c_re_upper = partial_conj[17:9];
+    wire signed [9:0]  c_re_lower = {1'b0, partial_conj[8:0]};
+    wire signed [8:0]  c_im_upper = partial_conj[35:27];
+    wire signed [9:0]  c_im_lower = {1'b0, partial_conj[26:18]};
+
+    reg signed [27:0] second_re_upper;
+    reg signed [27:0] second_re_lower;
+    reg signed [27:0] second_im_upper;
+    reg signed [27:0] second_im_lower;
 
     always @(posedge stage_clk[4]) begin
-        second_rr_upper <= upper_product(partial[17:0], partial_conj[17:9]);
-        second_rr_lower <= lower_product(partial[17:0], partial_conj[8:0]);
-        second_ii_upper <= upper_product(partial[35:18], partial_conj[35:27]);
-        second_ii_lower <= lower_product(partial[35:18], partial_conj[26:18]);
-        second_ir_upper <= upper_product(partial[35:18], partial_conj[17:9]);
-        second_ir_lower <= lower_product(partial[35:18], partial_conj[8:0]);
-        second_ri_upper <= upper_product(partial[17:0], partial_conj[35:27]);
-        second_ri_lower <= lower_product(partial[17:0], partial_conj[26:18]);
+        second_re_upper <= p_re * c_re_upper + p_im * c_im_upper;
+        second_re_lower <= p_re * c_re_lower + p_im * c_im_lower;
+        second_im_upper <= p_im * c_re_upper - p_re * c_im_upper;
+        second_im_lower <= p_im * c_re_lower - p_re * c_im_lower;
     end
 
-    // Second multiply, exact sums: re = pr*cr + pi*ci, im = pi*cr - pr*ci
+    // Second multiply, exact sums
     reg [36:0] second_re;
     reg [36:0] second_im;
 
     always @(posedge stage_clk[5]) begin
-        second_re <= combine(add27(second_rr_upper, second_ii_upper), add27(second_rr_lower, second_ii_lower));
-        second_im <= combine(sub27(second_ir_upper, second_ri_upper), sub27(second_ir_lower, second_ri_lower));
+        second_re <= combine(second_re_upper, second_re_lower);
+        second_im <= combine(second_im_upper, second_im_lower);
     end
 
     // Second rounding, written straight into the basis registers

@@ -3,7 +3,7 @@
 // from the AXI side. An activation loads a set from the incoming bank into the spare copy, checks
 // it, offers it to the sequencer and changes the bank roles when the sequencer takes it.
 module dpd_set_store #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire                  clk,
     input  wire                  core_rst_n,

@@ -4,7 +4,7 @@
 // edge at which it acts. A table copy offered by the set store is decoded into levels and delay
 // line banks, rows and access cycles, and it becomes current at the next frame boundary.
 module dpd_slot_sequencer #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire                     clk,
     input  wire                     core_rst_n,
@@ -253,6 +253,7 @@ module dpd_slot_sequencer #(
     reg  [1:0]   entry_offset;
     reg  [5:0]   entry_cycle;
     reg  [5:0]   usage_row;
+    reg  [17:0]  usage_taken;
     reg  [5:0]   candidate;
     reg          entry_product;
     reg          entry_delay;
@@ -289,7 +290,9 @@ module dpd_slot_sequencer #(
         end
 
         // First free frame cycle of the line's bank within four clocks of the level time
-        usage_row = bank_usage[line_bank*6 +: 6];
+        usage_row = line_bank == 2'd2 ? bank_usage[17:12]
+                  : line_bank == 2'd1 ? bank_usage[11:6]
+                  : bank_usage[5:0];
         entry_offset = 2'd0;
         entry_cycle = 6'd0;
         for (e = 3; e >= 0; e = e - 1) begin
@@ -299,6 +302,13 @@ module dpd_slot_sequencer #(
                 entry_cycle = candidate;
             end
         end
+
+        // Bank cycle taken by this line. A part-select at a variable offset on the left-hand side
+        // came out of Yosys as a part-select at a negative offset, which Verilator misreads in the
+        // netlist, so each bank gets a fixed field instead.
+        usage_taken = {entry_cycle & {6{line_bank == 2'd2}},
+                       entry_cycle & {6{line_bank == 2'd1}},
+                       entry_cycle & {6{line_bank == 2'd0}}};
 
         if (entry_delay) begin
             decode_entry = {entry_offset, line_row, line_bank, entry_level};
@@ -337,7 +347,7 @@ module dpd_slot_sequencer #(
                         product_count <= product_count + 3'd1;
                     end
                     if (entry_delay) begin
-                        bank_usage[line_bank*6 +: 6] <= usage_row | entry_cycle;
+                        bank_usage <= bank_usage | usage_taken;
                         if (line_bank == 2'd2) begin
                             line_bank <= 2'd0;
                             line_row <= line_row + 2'd1;

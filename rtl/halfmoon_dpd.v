@@ -1,6 +1,6 @@
 // Halfmoon-DPD predistorter of one transmit path: reset registers beside the pins and unit wiring.
 module halfmoon_dpd #(
-    parameter SLOTS = 12
+    parameter SLOTS = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -4,7 +4,7 @@
 package halfmoon_dpd_tb_model;
 
   // Must equal the default of halfmoon_dpd, which the bench reads back from INFO.
-  localparam int SLOTS = 12;
+  localparam int SLOTS = 8;
 
   localparam int LATENCY = 37;
   localparam int FRAME = 6;
