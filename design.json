@@ -54,6 +54,7 @@
       "+test=workload",
       "+test=model",
       "+test=tables",
+      "+test=lines",
       "+test=activate",
       "+test=core_reset",
       "+test=axi_reset",

@@ -25,20 +25,6 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # scan_en is low throughout functional mode, and the scan chain outputs are gated by it.
 set_case_analysis 0 [get_ports scan_en]
 
-# MAC lane multiplies
-# Each lane's operands load once per frame and its exact products are captured two clocks later, with no load in
-# between, as an assertion in dpd_coef_mac states. These paths therefore get two cycles.
-set mac_operands [get_cells {u_mac/lane*.operand_*}]
-set mac_products [get_cells {u_mac/lane*.product_exact_*}]
-set_multicycle_path -setup 2 -from $mac_operands -to $mac_products
-set_multicycle_path -hold 1 -from $mac_operands -to $mac_products
-
-# The products in turn are summed into the accumulator two clocks after they are captured, with no capture in
-# between, which dpd_coef_mac also asserts.
-set mac_accumulator [get_cells {u_mac/accumulator_*}]
-set_multicycle_path -setup 2 -from $mac_products -to $mac_accumulator
-set_multicycle_path -hold 1 -from $mac_products -to $mac_accumulator
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_inputs]

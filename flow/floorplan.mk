@@ -6,13 +6,13 @@ FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/floorplan
 # The outline is 3:2 with 54% of the core taken by standard cells and macros.
 # The macros take 3 x 8.36 x 33.6 + 2 x 16.72 x 84.0 = 3,651.8 um2. With A the
 # standard-cell area of the synthesized netlist with scan flops, the core area
-# is (A + 3,651.8) / 0.54, its height is the square root of two thirds of
-# that, and the width is 1.5 times the height. The height is then rounded up
-# to a multiple of 0.54 um (two rows), so that the width is a whole number of
-# sites. The planned A of 8,740 um2 gives 22,948 um2 and a height of
-# 123.7 um, rounded to 124.20 um (186.30 x 124.20 um). The 1.08 um margin
-# between die and core lies outside the rows.
-export OUTLINE_HEIGHT := 124.20
+# must be (A + 3,651.8) / 0.54. The core is the die less a 1.08 um margin on
+# each side, which lies outside the rows. The die height is the smallest
+# multiple of 0.54 um (two rows) that gives that core, and the die width is
+# 1.5 times the height, a whole number of sites. The first synthesis at
+# SLOTS = 8 gives A = 14,262.6 um2 and a core of 33,174 um2, so the die is
+# 225.99 x 150.66 um and the core 223.83 x 148.50 um, at 53.9%.
+export OUTLINE_HEIGHT := 150.66
 export OUTLINE_MARGIN := 1.08
 export CORE_UTILIZATION_TARGET := 54
 
@@ -32,6 +32,8 @@ export IO_PLACER_V = M5
 # Power grid
 # North and south pins sit on M5 between the M5 straps, so the pin script reads
 # the strap pattern too. Half the pitch must be a whole number of M5 tracks.
+# The M5 straps alternate every 1.296 um because the product unit's hot spots
+# reach 30 uW/um2, and at twice that pitch they dropped 2.5% of the supply.
 export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
 export PDN_M5_WIDTH = 0.120
-export PDN_M5_PITCH = 5.184
+export PDN_M5_PITCH = 2.592

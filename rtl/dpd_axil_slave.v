@@ -68,7 +68,7 @@ module dpd_axil_slave #(
     localparam [1:0] READ_STORE = 2'd1;
     localparam [1:0] READ_RESPONSE = 2'd3;
 
-    localparam [31:0] INFO_VALUE = {8'd0, 8'd37, 8'd16, SLOTS[7:0]};
+    localparam [31:0] INFO_VALUE = {8'd0, 8'd39, 8'd16, SLOTS[7:0]};
 
     reg [1:0]  write_state;
     reg        aw_have;

@@ -1,8 +1,9 @@
-// Coefficient multiply-accumulate: one complex coefficient multiplier per slot, a two-level adder
-// tree and the output rounding. A sample's bases and its table copy's coefficients are registered
-// at cycle 31 after acceptance, the exact products two cycles later, and the result leaves the
-// output register at cycle 36. Each lane uses three real multiplies, with the sums they need
-// formed ahead of the operand registers.
+// Coefficient multiply-accumulate with output rounding. At cycle 31 after acceptance a sample's
+// bases and its table copy's coefficients are loaded into a staging register, and two lanes then
+// take two slots a cycle from it for SLOTS/2 cycles. Each complex multiply is split like those of
+// the product unit: the first stage forms upper and lower sums over nine-bit halves of the
+// coefficient, the second adds them exactly, and the third adds both lanes into one exact
+// accumulator. The rounded result leaves the output register at cycle 38.
 module dpd_coef_mac #(
     parameter SLOTS = 8
 ) (
@@ -23,6 +24,12 @@ module dpd_coef_mac #(
     output reg                      m_axis_tvalid
 );
 
+    localparam STEPS = SLOTS / 2;
+
+    // (upper sum) * 512 + (lower sum), exact in 37 bits
+    function automatic [36:0] combine(input [27:0] upper, input [27:0] lower);
+        combine = {upper, 9'd0} + {{9{lower[27]}}, lower};
+    endfunction
 
     function automatic [47:0] widen37(input [36:0] x);
         widen37 = {{11{x[36]}}, x};
@@ -45,30 +52,54 @@ module dpd_coef_mac #(
         end
     endfunction
 
-    // Stage valid bits drive the clock gates
-    reg [4:0] stage_valid;
+    // Step flags, one bit per pipeline stage
+    reg [STEPS-1:0] operand_step;
+    reg             partial_valid;
+    reg             partial_first;
+    reg             partial_last;
+    reg             product_valid;
+    reg             product_first;
+    reg             product_last;
+    reg             sum_done;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            stage_valid <= 5'd0;
+            operand_step <= {STEPS{1'b0}};
+            partial_valid <= 1'b0;
+            partial_first <= 1'b0;
+            partial_last <= 1'b0;
+            product_valid <= 1'b0;
+            product_first <= 1'b0;
+            product_last <= 1'b0;
+            sum_done <= 1'b0;
             m_axis_tvalid <= 1'b0;
         end else begin
-            stage_valid <= {stage_valid[3:0], start};
-            m_axis_tvalid <= stage_valid[4];
+            operand_step <= {operand_step[STEPS-2:0], start};
+            partial_valid <= |operand_step;
+            partial_first <= operand_step[0];
+            partial_last <= operand_step[STEPS-1];
+            product_valid <= partial_valid;
+            product_first <= partial_first;
+            product_last <= partial_last;
+            sum_done <= product_valid & product_last;
+            m_axis_tvalid <= sum_done;
         end
     end
 
-    wire operand_load = start;
-    wire product_capture = stage_valid[1];
+    // A start comes once per frame, so a sample's steps are done before the next one loads.
+    always @(posedge clk) begin
+        if (core_rst_n && start) begin
+            assert (operand_step[STEPS-2:0] == {(STEPS-1){1'b0}});
+        end
+    end
 
-    wire sum_capture = stage_valid[3];
-
-    wire [2:0] stage_enable = {sum_capture, product_capture, operand_load};
-    wire [2:0] stage_clk;
+    // Clock gates
+    wire [4:0] stage_enable = {sum_done, product_valid, partial_valid, |operand_step, start | (|operand_step[STEPS-2:0])};
+    wire [4:0] stage_clk;
 
     genvar s;
     generate
-        for (s = 0; s < 3; s = s + 1) begin : stage_gate
+        for (s = 0; s < 5; s = s + 1) begin : stage_gate
             dpd_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (stage_enable[s]),
@@ -78,22 +109,7 @@ module dpd_coef_mac #(
         end
     endgenerate
 
-    // The lane multiplies are timed as two-cycle paths from the operand registers to the product
-    // registers. This holds only while a capture comes exactly two cycles after a load, with no
-    // load in the cycle between, which one start per frame guarantees.
-    always @(posedge clk) begin
-        if (core_rst_n && product_capture) begin
-            assert ($past(operand_load, 2) && !$past(operand_load, 1));
-        end
-    end
-
-    always @(posedge clk) begin
-        if (core_rst_n && sum_capture) begin
-            assert ($past(product_capture, 2) && !$past(product_capture, 1));
-        end
-    end
-
-    // Bases of the sample's context
+    // Bases of the sample's context, with the coefficients of its copy beside each
     reg [SLOTS*36-1:0] context_basis;
 
     always @* begin : context_select
@@ -108,77 +124,83 @@ module dpd_coef_mac #(
     wire [SLOTS*18-1:0] coef_re = start_copy ? copy1_coef_re : copy0_coef_re;
     wire [SLOTS*18-1:0] coef_im = start_copy ? copy1_coef_im : copy0_coef_im;
 
-    // Per-slot products
-    wire [SLOTS*37-1:0] product_re;
-    wire [SLOTS*37-1:0] product_im;
+    // Staging register, shifted down by two slots a step
+    reg [SLOTS*72-1:0] staging;
+    reg [SLOTS*72-1:0] staging_next;
 
-    genvar r;
-    generate
-        for (r = 0; r < SLOTS; r = r + 1) begin : lane
-            wire signed [17:0] basis_re = context_basis[r*36 +: 18];
-            wire signed [17:0] basis_im = context_basis[r*36 + 18 +: 18];
-            wire signed [17:0] lane_coef_re = coef_re[r*18 +: 18];
-            wire signed [17:0] lane_coef_im = coef_im[r*18 +: 18];
+    always @* begin : staging_select
+        integer r;
 
-            // Operands with their sums, re = br*(cr+ci) - ci*(br+bi), im = br*(cr+ci) + cr*(bi-br)
-            reg signed [17:0] operand_basis_re;
-            reg signed [18:0] operand_basis_sum;
-            reg signed [18:0] operand_basis_difference;
-            reg signed [17:0] operand_coef_re;
-            reg signed [17:0] operand_coef_im;
-            reg signed [18:0] operand_coef_sum;
-
-            always @(posedge stage_clk[0]) begin
-                operand_basis_re <= basis_re;
-                operand_basis_sum <= basis_re + basis_im;
-                operand_basis_difference <= basis_im - basis_re;
-                operand_coef_re <= lane_coef_re;
-                operand_coef_im <= lane_coef_im;
-                operand_coef_sum <= lane_coef_re + lane_coef_im;
+        if (start) begin
+            for (r = 0; r < SLOTS; r = r + 1) begin
+                staging_next[r*72 +: 72] = {coef_im[r*18 +: 18], coef_re[r*18 +: 18], context_basis[r*36 +: 36]};
             end
+        end else begin
+            staging_next = {144'd0, staging[SLOTS*72-1:144]};
+        end
+    end
 
-            // Exact products, two cycles after the operands
-            reg signed [36:0] product_exact_re;
-            reg signed [36:0] product_exact_im;
+    always @(posedge stage_clk[0]) begin
+        staging <= staging_next;
+    end
+
+    // Lanes
+    wire [37*2-1:0] lane_product_re;
+    wire [37*2-1:0] lane_product_im;
+
+    genvar l;
+    generate
+        for (l = 0; l < 2; l = l + 1) begin : lane
+            wire [71:0] operand = staging[l*72 +: 72];
+
+            wire signed [17:0] basis_re = operand[17:0];
+            wire signed [17:0] basis_im = operand[35:18];
+            wire signed [8:0]  coef_re_upper = operand[53:45];
+            wire signed [9:0]  coef_re_lower = {1'b0, operand[44:36]};
+            wire signed [8:0]  coef_im_upper = operand[71:63];
+            wire signed [9:0]  coef_im_lower = {1'b0, operand[62:54]};
+
+            // Upper and lower sums, re = br*cr - bi*ci, im = br*ci + bi*cr
+            reg signed [27:0] partial_re_upper;
+            reg signed [27:0] partial_re_lower;
+            reg signed [27:0] partial_im_upper;
+            reg signed [27:0] partial_im_lower;
 
             always @(posedge stage_clk[1]) begin
-                product_exact_re <= operand_basis_re * operand_coef_sum - operand_coef_im * operand_basis_sum;
-                product_exact_im <= operand_basis_re * operand_coef_sum + operand_coef_re * operand_basis_difference;
+                partial_re_upper <= basis_re * coef_re_upper - basis_im * coef_im_upper;
+                partial_re_lower <= basis_re * coef_re_lower - basis_im * coef_im_lower;
+                partial_im_upper <= basis_re * coef_im_upper + basis_im * coef_re_upper;
+                partial_im_lower <= basis_re * coef_im_lower + basis_im * coef_re_lower;
             end
 
-            assign product_re[r*37 +: 37] = product_exact_re;
-            assign product_im[r*37 +: 37] = product_exact_im;
+            // Exact products
+            reg [36:0] product_re;
+            reg [36:0] product_im;
+
+            always @(posedge stage_clk[2]) begin
+                product_re <= combine(partial_re_upper, partial_re_lower);
+                product_im <= combine(partial_im_upper, partial_im_lower);
+            end
+
+            assign lane_product_re[l*37 +: 37] = product_re;
+            assign lane_product_im[l*37 +: 37] = product_im;
         end
     endgenerate
 
-    // Sum of all lanes
-    // The sum is timed as a two-cycle path from the product registers to the accumulator, like
-    // the lane multiplies, because the products load once per frame.
-    reg [47:0] sum_re;
-    reg [47:0] sum_im;
-
-    always @* begin : total_sum
-        integer k;
-
-        sum_re = 48'd0;
-        sum_im = 48'd0;
-        for (k = 0; k < SLOTS; k = k + 1) begin
-            sum_re = sum_re + widen37(product_re[k*37 +: 37]);
-            sum_im = sum_im + widen37(product_im[k*37 +: 37]);
-        end
-    end
-
-    // Accumulator
+    // Accumulator, exact over all slots
     reg [47:0] accumulator_re;
     reg [47:0] accumulator_im;
 
-    always @(posedge stage_clk[2]) begin
-        accumulator_re <= sum_re;
-        accumulator_im <= sum_im;
+    wire [47:0] base_re = product_first ? 48'd0 : accumulator_re;
+    wire [47:0] base_im = product_first ? 48'd0 : accumulator_im;
+
+    always @(posedge stage_clk[3]) begin
+        accumulator_re <= base_re + widen37(lane_product_re[36:0]) + widen37(lane_product_re[73:37]);
+        accumulator_im <= base_im + widen37(lane_product_im[36:0]) + widen37(lane_product_im[73:37]);
     end
 
-    // Output register, loaded on every clock from the held accumulator
-    always @(posedge clk) begin
+    // Output register
+    always @(posedge stage_clk[4]) begin
         m_axis_tdata <= {round_output(accumulator_im), round_output(accumulator_re)};
     end
 

@@ -6,7 +6,7 @@ package halfmoon_dpd_tb_model;
   // Must equal the default of halfmoon_dpd, which the bench reads back from INFO.
   localparam int SLOTS = 8;
 
-  localparam int LATENCY = 37;
+  localparam int LATENCY = 39;
   localparam int FRAME = 6;
   localparam int SETS = 16;
   localparam int ROWS = 8;
@@ -944,6 +944,23 @@ package halfmoon_dpd_tb_model;
       return t;
     endfunction
 
+    // A delay of the given level at entry slot + 1, behind earlier_lines other delay lines, so that it
+    // takes line `earlier_lines` (bank earlier_lines % 3, row earlier_lines / 3). Products form the level as a chain.
+    static function table_t line_table(int slot, int earlier_lines, int level, int samples_back);
+      table_t t = '0;
+      int number = 2;
+      t = with_entry(t, 1, 0.3, 0.1, 0, 0, 0);
+      for (int q = 1; q <= level; q++) begin
+        t = with_entry(t, number, 0.1, -0.1, q == 1 ? 1 : number - 1, 1, 1);
+        number++;
+      end
+      for (int k = 0; k < earlier_lines; k++) begin
+        t = with_entry(t, number, 0.05, 0.05, 1, 1 + k, 0);
+        number++;
+      end
+      return with_entry(t, slot + 1, 0.9, -0.6, level + 1, samples_back, 0);
+    endfunction
+
     static function table_t illegal_set_of(table_t t);
       return with_entry(t, 4, 0.1, 0.0, 4, 4, 4);
     endfunction
@@ -988,6 +1005,28 @@ package halfmoon_dpd_tb_model;
           t = with_entry(t, 1, 0.0, 0.0, 31, 31, 31);
           t = with_entry(t, 2, 1.0, 0.0, 1, 1, 1);
         end
+        // seven lines, three in bank 0 and two in each other bank, reaching back up to 124 samples
+        "seven_delays": begin
+          t = with_entry(t, 1, 0.6, 0.1, 0, 0, 0);
+          t = with_entry(t, 2, 0.2, -0.1, 1, 31, 0);
+          t = with_entry(t, 3, -0.15, 0.2, 2, 31, 0);
+          t = with_entry(t, 4, 0.1, 0.1, 3, 31, 0);
+          t = with_entry(t, 5, 0.25, 0.05, 4, 31, 0);
+          t = with_entry(t, 6, -0.2, -0.2, 1, 1, 0);
+          t = with_entry(t, 7, 0.3, -0.05, 6, 30, 0);
+          t = with_entry(t, 8, -0.1, 0.25, 1, 17, 0);
+        end
+        // long delays of product bases of levels 1 to 3, each line at a later level time
+        "long_delays_of_products": begin
+          t = with_entry(t, 1, 0.5, -0.1, 0, 0, 0);
+          t = with_entry(t, 2, 0.4, 0.2, 1, 1, 1);
+          t = with_entry(t, 3, -0.3, 0.3, 2, 31, 0);
+          t = with_entry(t, 4, 0.6, -0.2, 2, 1, 3);
+          t = with_entry(t, 5, 0.2, 0.4, 4, 31, 0);
+          t = with_entry(t, 6, -0.5, 0.1, 5, 4, 2);
+          t = with_entry(t, 7, 0.3, 0.3, 6, 31, 0);
+          t = with_entry(t, 8, -0.25, -0.25, 7, 29, 0);
+        end
         "eleven_delays": begin
           t = with_entry(t, 1, 0.8, 0.0, 0, 0, 0);
           for (int number = 2; number <= 12; number++)
@@ -1023,11 +1062,11 @@ package halfmoon_dpd_tb_model;
       return t;
     endfunction
 
-    // tables that need more entries than SLOTS are skipped with a note
+    // a table of more entries than SLOTS cannot be loaded as it stands, so it is skipped
     static function bit fits(table_t t, string name);
       if (table_needs(t) <= SLOTS)
         return 1;
-      note($sformatf("SLOTS = %0d: table %s needs %0d entries and is skipped", SLOTS, name, table_needs(t)));
+      note($sformatf("SKIPPED table %s: it needs %0d entries and a set holds only SLOTS = %0d", name, table_needs(t), SLOTS));
       return 0;
     endfunction
 
@@ -1649,8 +1688,9 @@ module halfmoon_dpd_tb;
   logic [31:0] vectors[0:1023];
 
   task automatic test_model();
-    string cases[9] = '{"identity", "four_products", "delays_31", "delay_of_delay", "r7_delay_one",
-                        "r7_delay_of_delay", "r11_minus_j", "saturation", "illegal_five_products"};
+    string cases[12] = '{"identity", "four_products", "delays_31", "delays_31_of_products", "delay_of_delay",
+                         "r7_delay_one", "r7_delay_of_delay", "r8_chain", "r11_minus_j", "saturation",
+                         "rounding_ties", "illegal_five_products"};
     table_t t;
     int set_number;
     int count;
@@ -1661,19 +1701,21 @@ module halfmoon_dpd_tb;
       for (int k = 0; k < 1024; k++)
         vectors[k] = 32'hdead_beef;
       $readmemh({"tests/cases/", cases[c], ".hex"}, vectors);
-      legal = vectors[1][0];
-      set_number = int'(vectors[2]);
-      count = int'(vectors[3]);
-      if (vectors[3] == 32'hdead_beef || count > 490 || set_number >= SETS) begin
+      legal = vectors[2][0];
+      set_number = int'(vectors[3]);
+      count = int'(vectors[4]);
+      if (vectors[4] == 32'hdead_beef || count > 490 || set_number >= SETS) begin
         bench::fail($sformatf("tests/cases/%s.hex is missing or malformed", cases[c]));
         continue;
       end
-      for (int w = 0; w < 32; w++)
-        t[w * 32 +: 32] = vectors[4 + w];
-      if (table_needs(t) != int'(vectors[0]))
-        bench::fail($sformatf("case %s: the file says %0d entries, the set holds %0d", cases[c], vectors[0], table_needs(t)));
-      if (!bench::fits(t, cases[c]))
+      if (int'(vectors[1]) != SLOTS) begin
+        bench::fail($sformatf("tests/cases/%s.hex was made for SLOTS = %0d; run model/make_vectors.py", cases[c], vectors[1]));
         continue;
+      end
+      for (int w = 0; w < 32; w++)
+        t[w * 32 +: 32] = vectors[5 + w];
+      if (table_needs(t) != int'(vectors[0]) || table_needs(t) > SLOTS)
+        bench::fail($sformatf("case %s: the file says %0d entries, the set holds %0d", cases[c], vectors[0], table_needs(t)));
       if (table_legal(t) != legal)
         bench::fail($sformatf("case %s: the bench's legality check disagrees with the Python model", cases[c]));
       core_reset(8);
@@ -1683,8 +1725,8 @@ module halfmoon_dpd_tb;
       bench::source_queue.delete();
       bench::expect_queue.delete();
       for (int k = 0; k < count; k++) begin
-        bench::source_queue.push_back(vectors[36 + 2 * k]);
-        bench::expect_queue.push_back(vectors[37 + 2 * k]);
+        bench::source_queue.push_back(vectors[37 + 2 * k]);
+        bench::expect_queue.push_back(vectors[38 + 2 * k]);
       end
       bench::source_from_queue = 1;
       bench::source_on = 1;
@@ -1699,9 +1741,10 @@ module halfmoon_dpd_tb;
   endtask
 
   task automatic test_tables();
-    string legal_tables[8] = '{"r7_delay_one", "r7_delay_of_delay", "r8_chain", "r10_long_delays", "r11_minus_j",
-                               "eleven_delays", "sixteen_entries", "junk_beyond_slots"};
-    int legal_samples[8] = '{80, 80, 120, 300, 120, 120, 120, 80};
+    string legal_tables[10] = '{"r7_delay_one", "r7_delay_of_delay", "r8_chain", "r10_long_delays", "seven_delays",
+                                "long_delays_of_products", "r11_minus_j", "eleven_delays", "sixteen_entries",
+                                "junk_beyond_slots"};
+    int legal_samples[10] = '{80, 80, 120, 300, 200, 160, 120, 120, 120, 80};
     string illegal_tables[7] = '{"five_products", "delay_of_itself", "delay_of_zero", "product_with_zero_field",
                                  "product_of_later_basis", "delay_without_source", "thirteen_delays"};
     table_t t;
@@ -1802,6 +1845,12 @@ module halfmoon_dpd_tb;
     check_idle_set(6);
     wait_samples(60);
 
+    // set store reads and row writes on both channels at once
+    void'(bench::post_set_reads(5));
+    void'(bench::load_set(10, tables[0]));
+    void'(bench::post_set_reads(6));
+    check_idle_set(10);
+
     // a read right behind a swap waits for it and then reads the new idle bank
     void'(bench::load_set(2, tables[3]));
     wait_axi();
@@ -1825,7 +1874,10 @@ module halfmoon_dpd_tb;
     read_check(12'h7fc, SLVERR, 0);
     void'(bench::post_write(12'h010, 32'h1234_5678, SLVERR));
     void'(bench::post_write(12'h7f0, 32'h1234_5678, SLVERR));
+    void'(bench::post_write(INFO, 32'hffff_ffff, OKAY));
+    void'(bench::post_write(STATUS, 32'hffff_ffff, OKAY));
     read_check(ACTIVATE, OKAY, bench::activate_value);
+    check_info();
     check_status();
 
     // a second activation right behind the first
@@ -1884,6 +1936,28 @@ module halfmoon_dpd_tb;
     cut_writes += bench::reset_answer("ACTIVATE", bench::wr_accepted_at[write_id], bench::wr_seen_at[write_id], bench::wr_resp[write_id], core_low_edge);
     if (cut_reads == 0 || cut_writes == 0)
       bench::fail("no read or no write was outstanding at a one-cycle reset");
+
+    // one-cycle resets at each clock of a set store read and write being taken; bank 1 is idle throughout
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_axi();
+      @(posedge aclk);
+      write_id = bench::post_write(bench::store_address(15, 0, phase % 3), 32'h0f0f_0000 + phase, ANY);
+      read_id = bench::post_read(bench::store_address(1, 0, 0), ANY, 0, 0);
+      clk_cycles(phase);
+      rst_n <= 0;
+      one_cycle_pulse = 1;
+      wait_write(write_id);
+      wait_read(read_id);
+      bench::after_core_reset(0);
+      $display("reset at phase %0d: write accepted at cycle %0d, response %0d; read accepted at cycle %0d, response %0d; reset at cycle %0d",
+               phase, bench::wr_accepted_at[write_id], bench::wr_resp[write_id], bench::rd_accepted_at[read_id], bench::rd_resp[read_id], core_low_edge);
+      if (bench::rd_resp[read_id] == OKAY && bench::rd_data[read_id] != bench::shadow[1][1][0])
+        bench::fail($sformatf("set store read beside a reset: got %08h, expected %08h", bench::rd_data[read_id], bench::shadow[1][1][0]));
+      if (bench::rd_resp[read_id] != OKAY && bench::rd_data[read_id] != 0)
+        bench::fail($sformatf("set store read refused beside a reset returned %08h", bench::rd_data[read_id]));
+      void'(bench::reset_answer("set store write", bench::wr_accepted_at[write_id], bench::wr_seen_at[write_id], bench::wr_resp[write_id], core_low_edge));
+      void'(bench::reset_answer("set store read", bench::rd_accepted_at[read_id], bench::rd_seen_at[read_id], bench::rd_resp[read_id], core_low_edge));
+    end
 
     // R13: a live bus, and zero output until the next activation
     check_info();
@@ -1975,28 +2049,67 @@ module halfmoon_dpd_tb;
     activate(11, 1, 1);
     wait_samples(60);
 
-    // an activation that has reached the core completes without its response
+    // An activation that has reached the core completes without its response. It follows a
+    // reload, so it waits for the old copy, and set store transfers in the first cycle after
+    // aresetn wait for it in turn.
     void'(bench::load_set(12, bench::workload_a(1.0)));
-    wait_axi();
+    activate(11, 0, 1);
     activation_id = bench::post_activate(12, 1, 0);
     while (bench::wr_state[activation_id] == POSTED)
       @(posedge aclk);
-    aclk_cycles(3);
     if (bench::wr_state[activation_id] == DONE)
       bench::note("the activation completed before aresetn, so its lost response is not tested");
     @(posedge aclk);
     aresetn <= 0;
-    aclk_cycles(8);
+    aclk_cycles(2);
+    for (int word = 0; word < 4; word++)
+      void'(bench::store_write(13, 0, word, 32'h3c3c_0000 + word));
+    void'(bench::post_read(bench::store_address(11, 0, 1), OKAY, 1, bench::shadow[1 - bench::active_bank][11][1]));
     axi_release = 1;
     while (!aresetn)
       @(posedge aclk);
     bench::refused = 0;
     if (bench::write_open(activation_id))
       bench::fail("the activation is still outstanding after aresetn");
+    wait_axi();
+    $display("aresetn from cycle %0d to %0d cut the activation accepted at cycle %0d; the transfers behind it ended at cycle %0d",
+             axi_low_edge, axi_high_edge, bench::wr_accepted_at[activation_id], bench::rd_seen_at[bench::rd_posted - 1]);
+    check_status();
+    read_check(bench::store_address(13, 0, 3), OKAY, 32'h3c3c_0003);
+    read_check(bench::store_address(13, 0, 0), OKAY, 32'h3c3c_0000);
     wait_samples(100);
-    $display("aresetn from cycle %0d to %0d cut the activation accepted at cycle %0d", axi_low_edge, axi_high_edge, bench::wr_accepted_at[activation_id]);
     check_status();
     wait_samples(100);
+    finish_test();
+  endtask
+
+  // Every line position (slot, bank and row) at every level that fits, decoded into both table
+  // copies, each table entered with a history restart at a varying clock of the frame.
+  task automatic test_lines();
+    table_t t;
+    int tables = 0;
+    int set_number = 0;
+    watchdog_cycles = 120000;
+    start();
+    bench::special_every = 3;
+    bench::source_on = 1;
+    for (int slot = 1; slot < SLOTS; slot++)
+      for (int earlier_lines = 0; earlier_lines < slot; earlier_lines++)
+        for (int level = 0; level <= 4 && level + earlier_lines < slot; level++) begin
+          t = bench::line_table(slot, earlier_lines, level, 1 + tables % 3);
+          clk_cycles(bench::random_range(0, 11));
+          set_number = (set_number + 1) % SETS;
+          load_and_activate(set_number, t);
+          wait_samples(12);
+          for (int repeat_count = 0; repeat_count < 1 + tables % 2; repeat_count++) begin
+            t = bench::new_coefficients(t);
+            set_number = (set_number + 1) % SETS;
+            load_and_activate(set_number, t);
+            wait_samples(8);
+          end
+          tables++;
+        end
+    $display("lines: %0d tables", tables);
     finish_test();
   endtask
 
@@ -2053,6 +2166,7 @@ module halfmoon_dpd_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "bubbles": test_bubbles();
+      "lines": test_lines();
       default: begin
         bench::fail({"unknown test ", test_name});
         bench::finish_now();

@@ -456,7 +456,7 @@ run_check capture_tracks {
         }
     }
     report capture_tracks [expr {$pairs == 129 && [llength $problems] == 0}] \
-        "$pairs pairs at equal y on M4 tracks above [um $band_bottom] um[expr {[llength $problems] ? ": [lrange $problems 0 4]" : ""}]"
+        "$pairs pairs, [llength $problems] not at one y on an M4 track above [um $band_bottom] um[expr {[llength $problems] ? ": [lrange $problems 0 4]" : ""}]"
 }
 
 # North and south pins lie on M5 tracks that run into the core clear of the

@@ -46,7 +46,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m6_pitch - 1.6}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A full-width stacked via would leave M6 landings 1.5 um tall across an M6
+# track, against the 0.64 um limit (M6.W.2), so each stack keeps eight rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids

@@ -1,9 +1,9 @@
 # M5 strap positions of the power grid
 
-# The grid, the pin placement and the macro placement all read this, because
-# north and south pins and the set-store pins must stay clear of the straps.
-# VDD straps are centred at first + k * pitch, VSS straps half a pitch east of
-# them, and every centre lies on an M5 track. Values are in database units.
+# The grid and the pin placement both read this, because the north and south
+# pins must stay clear of the straps. VDD straps are centred at first + k *
+# pitch, VSS straps half a pitch east of them, and every centre lies on an M5
+# track. Values are in database units.
 proc m5_strap_pattern {block} {
     set core [$block getCoreArea]
     set width [ord::microns_to_dbu $::env(PDN_M5_WIDTH)]
