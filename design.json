@@ -62,7 +62,7 @@
       "+test=bubbles +seed=2"
     ]
   },
-  "spec": "doc/spec.rst",
+  "spec": "doc/plan.rst",
   "model": "model/halfmoon_dpd.py",
   "macros": [
     "fakeregfile_128x64",
