@@ -59,7 +59,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bubbles +seed=1",
-      "+test=bubbles +seed=2"
+      "+test=bubbles +seed=2",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/plan.rst",

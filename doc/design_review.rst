@@ -132,3 +132,69 @@ run. Bench runs are named by their plusargs in ``design.json``.
      - minor
      - Pipeline cuts are made against 700 ps.
      - placed timing at the slow corner with scan flops in
+   * - S2
+     - Entry 2 is a product and entry 3 is entry 2 delayed by one. At full
+       rate the first sample of an index-changing set is accepted before the
+       last old sample copies the value that its predecessor prefetched. The
+       plan cleared the prefetch registers at every restart, so that value
+       would read zero.
+     - serious
+     - None needed in the RTL. The prefetch registers are cleared only when
+       the first new sample reaches edge 24, after the last old sample has
+       taken its final delay value, and each sample carries the history index
+       it was accepted with, so its fill mask is fixed at acceptance. The
+       specification now states that samples in flight keep the old history.
+     - ``test=tables``: products of levels 1 to 4 delayed by one and two
+       samples, each followed at full rate by an index change, every output
+       against the model. Also ``test=lines``.
+   * - S3
+     - Row A written in full, then only word 3 of row B. The row buffer
+       still held A's words 0 to 2, so row B became A0, A1, A2, B3 and could
+       stay legal. A lone write of word 0 never reached the bank.
+     - serious
+     - Every set-store write reads its row from the idle bank, merges its
+       own word under ``s_axi_wstrb`` and writes the row back before the
+       response. The row buffer is gone.
+     - ``test=activate``: lone word writes after a full row of another set,
+       a byte-strobed write, and a swap between two words of one row, read
+       back from both banks and activated against the model
+   * - S4
+     - A source presenting one sample a frame at a fixed phase waited 0 to 5
+       clocks for ``s_axis_tready``, depending on the cycle in which ``rst_n``
+       ended, so an instance reset alone shifted against the other seven. A
+       bench measuring from the handshake always read the same latency.
+     - serious
+     - After ``rst_n``, ``s_axis_tready`` stays high until the first sample
+       is accepted, and that acceptance starts frame 0. An activation that
+       completes while the counter waits switches at once, and a sample
+       accepted at the same edge takes the new set.
+     - ``test=reset_phase``: ``rst_n`` ending at each of the six phases of a
+       periodic source, with activations before, beside and after the first
+       sample. Every output is checked against the model and must come 39
+       clocks after TVALID first rose.
+   * - S5
+     - ``aresetn`` while a swap waits for the old table copy. The slave took
+       transfers again at once, so a ``STATUS`` read in the first cycle after
+       the reset returned the old bank roles while the swap was still
+       running. A set-store write in that cycle still waited for the swap
+       inside the set store.
+     - minor
+     - The activation or access that reached the core always completes. The
+       slave holds its READY outputs low after ``aresetn`` until the set
+       store reports no operation outstanding, and a cut activation neither
+       answers a request nor sets the refused flag.
+     - ``test=axi_reset``: ``aresetn`` behind a swap that waits for the old
+       copy, one that is loading and a refused one, each followed in the
+       first cycle by a ``STATUS`` read and a lone word write that must read
+       back after its response
+   * - S6
+     - Bank 1 active after one swap, then ``rst_n``. The plan did not say
+       whether the bank roles survive, so re-selecting a set could load
+       either bank.
+     - minor
+     - None needed in the RTL, which already made bank 0 active. The
+       specification now says that ``rst_n`` always leaves bank 0 active and
+       abandons a swap in progress.
+     - ``test=core_reset``: ``rst_n`` after one swap and during a swap, then
+       ``STATUS`` and a reload of the set from bank 0, checked against the
+       model

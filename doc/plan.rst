@@ -6,7 +6,7 @@ Halfmoon-DPD is the digital predistorter of one transmit path. It takes one
 complex sample every six core clocks from crest-factor reduction, builds up to
 ``SLOTS`` basis terms from that sample and from its own history, weights them
 with the active coefficient set, and hands the result to the DAC interface
-exactly 37 core clocks later. Eight copies sit in a row on the chip, and the
+exactly 39 core clocks later. Eight copies sit in a row on the chip, and the
 capture bus of the observation path runs straight through each of them.
 
 The basis recursion and its index encoding follow "DSP Hardware Tradeoffs for
@@ -69,7 +69,8 @@ rising edge of ``clk``.
      - out
      - 1
      - ``clk``
-     - high in the first cycle of each frame
+     - high from the core reset until the first sample, then in the first
+       cycle of each frame
    * - ``m_axis_tdata``
      - out
      - 32
@@ -131,22 +132,24 @@ rising edge of ``clk``.
      - either
      - scan chain outputs, tied low in the RTL and connected by scan insertion
 
-``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wstrb`` are accepted and not
-used. Every write writes the whole 32-bit word.
+``s_axi_awprot`` and ``s_axi_arprot`` are accepted and not used.
+``s_axi_wstrb`` selects the bytes of a set-store write. A register write
+ignores it and writes the whole word.
 
 Sample stream
 =============
 
-A free-running frame counter divides time into frames of six ``clk`` cycles,
-starting when the core reset ends. ``s_axis_tready`` is high only in the first
-cycle of a frame, and only when the core is out of reset. A sample is accepted
+A frame counter divides time into frames of six ``clk`` cycles.
+``s_axis_tready`` is high in the first cycle of each frame, and only when the
+core is out of reset. The first frame after the core reset starts with the
+first accepted sample, as the schedule below sets out. A sample is accepted
 at a rising edge of ``clk`` at which both ``s_axis_tvalid`` and
 ``s_axis_tready`` are high. A frame in which no sample is accepted is a bubble.
 Bubbles are legal in any number and at any place.
 
 The result of a sample accepted at edge A is presented so that
-``m_axis_tvalid`` is high, with the result on ``m_axis_tdata``, at edge A + 37
-and only then. The latency is 37 clocks for every table, every swap and every
+``m_axis_tvalid`` is high, with the result on ``m_axis_tdata``, at edge A + 39
+and only then. The latency is 39 clocks for every table, every swap and every
 bubble pattern. ``m_axis_tvalid`` is high for exactly one cycle per accepted
 sample, and the outputs leave in the order in which samples were accepted. The
 sink has no way to stall the block.
@@ -255,6 +258,66 @@ overflow is possible in 48 bits). Each part of the output is
 With a single entry 1 coefficient of 1.0 (``0x04000`` real, zero imaginary)
 and every other entry unused, y(n) = x(n).
 
+Schedule
+========
+
+Every accepted sample takes the same path through the core, whatever its
+table. Cycles below count clock edges after the edge A at which the sample is
+accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - A + 1
+     - x in the sample's basis registers, level-0 delay values copied in
+   * - A + 2, 9, 16, 23
+     - product phases 1 to 4 issue into the product unit
+   * - A + 9, 16, 23, 30
+     - product q and the delays of level q written to the basis registers
+   * - A + 31
+     - bases and the sample's coefficients loaded into the MAC staging
+       register
+   * - A + 32 to 35
+     - two MAC lanes form the split products of two entries each
+   * - A + 34 to 37
+     - exact accumulation of both lanes
+   * - A + 38
+     - rounding and saturation into the output register
+   * - A + 39
+     - ``m_axis_tvalid`` high
+
+Product phases are seven clocks apart. Because 7 mod 6 = 1, the phases of the
+up to four samples in flight fall on four different cycles of the frame, and
+one product unit of exactly seven stages serves them all. A phase that the
+table does not use still takes its time, so the latency does not depend on
+the table.
+
+The MAC needs ``SLOTS`` / 2 = 4 of the six cycles of a frame, so a sample's
+lanes are done before the next sample's bases arrive. Each lane multiplies an
+18-bit basis by the upper and lower nine bits of an 18-bit coefficient in one
+stage and adds the two halves exactly in the next, like the product unit. The
+accumulator is exact, so the order of the entries does not change the result.
+
+The latency of 39 clocks leaves 5 of the specification's 44 in reserve.
+
+Frames take their phase from the source, not from the reset. Let R be the
+first rising edge of ``clk`` at which ``rst_n`` is sampled high. From edge
+R + 2 on, ``s_axis_tready`` is high in every cycle until a sample is accepted,
+and that edge starts frame 0. From then on the frame counter runs freely,
+through bubbles and activations. A source that presents a sample every six
+clocks at a fixed phase, with its first sample at edge R + 2 or later, has
+every sample accepted at the first edge of its TVALID. Each output then
+follows TVALID by exactly 39 clocks whichever cycle the reset ended in, so a
+reset of one instance does not shift its path against the other seven. A
+sample that is already waiting while the core is in reset is accepted at edge
+R + 2 and sets the phase there, so the source must start after the reset.
+
+An activation that completes while the counter waits takes effect at once,
+because no sample is in flight. A sample accepted at the edge at which the set
+changes already uses the new set.
+
 History and restarts
 ====================
 
@@ -274,6 +337,15 @@ The history restarts in two cases.
 
 An activation that changes only coefficients leaves the history running: the
 first sample that uses the new set continues the count.
+
+A restart never reaches back into samples accepted before it. Each sample
+keeps the set and the history index that it was accepted with, and a delay
+reaches only earlier samples of the same count. Samples still in flight at an
+index change therefore finish with the old set and the old history. For
+example, with entry 3 being entry 2 (a product) delayed by one sample, the
+last sample before the change still receives the entry 2 basis of the sample
+before it, although the first sample of the new set is accepted before that
+value is used.
 
 Set store
 =========
@@ -302,11 +374,15 @@ its first ``SLOTS``/2 rows. Row k of a set holds entries 2k + 1 (words 0 and
 Bits that this table does not name are stored and read back, and are not used
 by the datapath.
 
-Software reaches only the idle bank. The bank has no write mask, so words 0 to
-2 of a row are collected in a row buffer, and a write of word 3 writes the
-whole row at its own address with the buffered words 0 to 2. Software should
-therefore write a row in the order word 0, 1, 2, 3. A read of any word reads
-the row from the idle bank.
+Software reaches only the idle bank. Every write changes its own 32-bit word
+and nothing else, and within the word only the bytes whose ``s_axi_wstrb`` bit
+is set. The bank has no write mask, so the write is carried out as a
+read-modify-write of its row, and the write response is sent only after the
+row has been written back. Nothing is held between two writes, so words can
+be written in any order and a swap or a reset between two words of a row
+mixes nothing. For example, a write of word 3 of row 1 changes entry 4's
+imaginary coefficient and f3 and leaves entries 3 and 4 otherwise as they
+were. A read returns the stored word of the idle bank.
 
 Activation
 ==========
@@ -350,7 +426,7 @@ window, and only aligned 32-bit accesses are defined.
      - ``INFO``
      - RO
      - bits 7:0 ``SLOTS``, bits 15:8 number of sets (16), bits 23:16 latency
-       (37)
+       (39)
    * - ``0x004``
      - ``ACTIVATE``
      - RW
@@ -382,16 +458,28 @@ Resets
 sample in flight, holds ``s_axis_tready`` and ``m_axis_tvalid`` low, clears the
 frame counter and the history, clears both table copies (so that every
 coefficient is zero and the output is zero until a set is activated) and sets
-the active bank to 0. A pending activation ends. The AXI slave accepts no new
-address while the core is in reset. A transfer that it has already accepted
+the active bank and the active set to 0. An activation in progress is
+abandoned and never takes effect, so bank 0 is active after every core reset,
+whatever the roles were before it and however far a swap had got. After an
+odd number of swaps, software must therefore reload its set from bank 0 or
+swap again. A set-store write cut by the reset either writes its word or
+changes nothing. The AXI slave accepts no new address while the core is in
+reset. A transfer that it has already accepted
 and that needs the core (``ACTIVATE`` or the set store) is answered with
 ``SLVERR``. The AXI side is told of every core reset, including one that lasts
 a single ``clk`` cycle between two ``aclk`` edges, and ``STATUS`` bit 9 is
 set.
 
 ``aresetn`` resets the AXI side alone. While it is low, every AXI4-Lite
-output is low. The core keeps its active set and carries on, and an
-activation that has already reached the core completes without its response.
+output is low. The core keeps its active set and carries on. An activation
+or set-store access that has already reached the core always completes, with
+its switch of the bank roles, but without its response, and a refusal is not
+reported in ``STATUS``. After ``aresetn`` ends, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` stay low until the core reports that it
+has no operation outstanding. The first transfer after the reset therefore
+sees the bank roles as that operation left them, a set-store write goes to
+the bank that is idle after a completed swap, and a completion from before
+the reset is discarded and never taken as the answer to a new request.
 
 The capture pipe has no reset, so a reset of one instance never cuts the row.
 

@@ -31,11 +31,11 @@ file in ``rtl/``.
      - three banks of four lines, prefetch registers, fill masking
    * - ``dpd_coef_mac``
      - ``clk``
-     - one complex coefficient multiplier per slot, adder tree, output
-       rounding
+     - staging register, two time-shared complex multiply lanes, exact
+       accumulator, output rounding
    * - ``dpd_set_store``
      - ``clk``
-     - two banks, row buffer, AXI access to the idle bank, loader and checker,
+     - two banks, read-modify-write AXI access to the idle bank, loader and checker,
        two table copies
    * - ``dpd_axil_slave``
      - ``aclk``

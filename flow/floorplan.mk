@@ -9,10 +9,11 @@ FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/floorplan
 # must be (A + 3,651.8) / 0.54. The core is the die less a 1.08 um margin on
 # each side, which lies outside the rows. The die height is the smallest
 # multiple of 0.54 um (two rows) that gives that core, and the die width is
-# 1.5 times the height, a whole number of sites. The first synthesis at
-# SLOTS = 8 gives A = 14,262.6 um2 and a core of 33,174 um2, so the die is
-# 225.99 x 150.66 um and the core 223.83 x 148.50 um, at 53.9%.
-export OUTLINE_HEIGHT := 150.66
+# 1.5 times the height, a whole number of sites. Synthesis at SLOTS = 8 with
+# the time-shared MAC gives A = 9,198.8 um2 and a core of at least
+# 23,797 um2, so the die is 191.97 x 127.98 um and the core 189.81 x 125.82
+# um, at 53.8%.
+export OUTLINE_HEIGHT := 127.98
 export OUTLINE_MARGIN := 1.08
 export CORE_UTILIZATION_TARGET := 54
 

@@ -217,11 +217,11 @@ class Halfmoon:
     def __init__(self, slots):
         self.slots = slots
         self.banks = [[[0] * WORDS for _ in range(SETS * ROWS)] for _ in range(2)]
-        self.row_buffer = [0, 0, 0]
         self.core = Predistorter(slots)
         self.activate_value = 0
         self.core_reset()
 
+    # bank 0 is active afterwards, whatever the roles were
     def core_reset(self):
         self.core.reset()
         self.active_bank = 0
@@ -229,6 +229,7 @@ class Halfmoon:
         self.refused = False
         self.reset_seen = True
 
+    # An activation that reached the core is never cancelled, so it counts as done before this.
     def axi_reset(self):
         self.refused = False
 
@@ -250,7 +251,7 @@ class Halfmoon:
         self.refused = False
         return OKAY
 
-    def write(self, address, data):
+    def write(self, address, data, strobe=0xF):
         address &= 0xFFC
         if address == ACTIVATE:
             self.activate_value = data & 0x10F
@@ -258,12 +259,10 @@ class Halfmoon:
         if address in (INFO, STATUS):
             return OKAY
         if address >= STORE_BASE:
-            row = (address - STORE_BASE) >> 4
+            row = self.banks[self.idle_bank()][(address - STORE_BASE) >> 4]
             word = (address >> 2) & 3
-            if word < 3:
-                self.row_buffer[word] = data
-            else:
-                self.banks[self.idle_bank()][row] = self.row_buffer + [data]
+            mask = sum(0xFF << 8 * lane for lane in range(4) if strobe >> lane & 1)
+            row[word] = row[word] & ~mask | data & mask
             return OKAY
         return SLVERR
 

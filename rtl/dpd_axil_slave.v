@@ -1,7 +1,8 @@
 // AXI4-Lite slave on aclk with the INFO, ACTIVATE and STATUS registers. Reads and writes run
 // independently, one transfer each at a time, and set-store accesses and activations are passed
 // to the set store over toggle handshakes. While the core reset flag is up no address is taken,
-// and accepted transfers that need the core are answered with SLVERR.
+// and accepted transfers that need the core are answered with SLVERR. After its own reset the
+// slave takes no transfer until the set store has finished what it was doing.
 module dpd_axil_slave #(
     parameter SLOTS = 8
 ) (
@@ -17,9 +18,7 @@ module dpd_axil_slave #(
     input  wire        s_axi_awvalid,
     output reg         s_axi_awready,
     input  wire [31:0] s_axi_wdata,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]  s_axi_wstrb,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        s_axi_wvalid,
     output reg         s_axi_wready,
     output reg  [1:0]  s_axi_bresp,
@@ -43,8 +42,10 @@ module dpd_axil_slave #(
     output reg         store_write,
     output reg  [8:0]  store_address,
     output reg  [31:0] store_write_data,
+    output reg  [3:0]  store_strobe,
     input  wire        store_acknowledge,
     input  wire [31:0] store_read_data,
+    input  wire        store_busy,
     output reg         activate_request,
     output reg  [3:0]  activate_set,
     output reg         activate_swap,
@@ -75,6 +76,7 @@ module dpd_axil_slave #(
     reg [9:0]  aw_word;
     reg        w_have;
     reg [31:0] w_data;
+    reg [3:0]  w_strobe;
     reg        write_reset_hit;
 
     reg [1:0]  read_state;
@@ -85,6 +87,7 @@ module dpd_axil_slave #(
     reg        activate_value_swap;
     reg [3:0]  activate_value_set;
     reg        reset_seen;
+    reg        core_wait;
 
     // Handshakes
     wire aw_handshake = s_axi_awvalid && s_axi_awready;
@@ -96,6 +99,7 @@ module dpd_axil_slave #(
     wire aw_have_next = (aw_have || aw_handshake) && !b_handshake;
     wire w_have_next = (w_have || w_handshake) && !b_handshake;
     wire ar_have_next = (ar_have || ar_handshake) && !r_handshake;
+    wire core_wait_next = core_wait && store_busy;
 
     // Address decode
     wire write_is_info = aw_word == 10'd0;
@@ -127,9 +131,11 @@ module dpd_axil_slave #(
             axi_in_reset <= 1'b1;
             core_reset_clear <= 1'b0;
             reset_seen <= 1'b0;
+            core_wait <= 1'b1;
         end else begin
             axi_in_reset <= 1'b0;
             core_reset_clear <= core_reset_flag;
+            core_wait <= core_wait_next;
             reset_seen <= core_reset_flag || (reset_seen && !status_read);
         end
     end
@@ -143,8 +149,8 @@ module dpd_axil_slave #(
             w_have <= 1'b0;
             write_reset_hit <= 1'b0;
         end else begin
-            s_axi_awready <= !aw_have_next && !core_reset_flag;
-            s_axi_wready <= !w_have_next;
+            s_axi_awready <= !aw_have_next && !core_reset_flag && !core_wait_next;
+            s_axi_wready <= !w_have_next && !core_wait_next;
             aw_have <= aw_have_next;
             w_have <= w_have_next;
             write_reset_hit <= !b_handshake && (write_reset_hit || (core_reset_flag && (aw_have || aw_handshake)));
@@ -157,6 +163,7 @@ module dpd_axil_slave #(
         end
         if (w_handshake) begin
             w_data <= s_axi_wdata;
+            w_strobe <= s_axi_wstrb;
         end
     end
 
@@ -250,6 +257,7 @@ module dpd_axil_slave #(
             store_write <= 1'b0;
             store_address <= 9'd0;
             store_write_data <= 32'd0;
+            store_strobe <= 4'd0;
             activate_set <= 4'd0;
             activate_swap <= 1'b0;
         end else begin
@@ -257,6 +265,7 @@ module dpd_axil_slave #(
                 store_write <= 1'b1;
                 store_address <= aw_word[8:0];
                 store_write_data <= w_data;
+                store_strobe <= w_strobe;
             end else if (read_grant) begin
                 store_write <= 1'b0;
                 store_address <= ar_word[8:0];
@@ -275,7 +284,7 @@ module dpd_axil_slave #(
             ar_have <= 1'b0;
             read_reset_hit <= 1'b0;
         end else begin
-            s_axi_arready <= !ar_have_next && !core_reset_flag;
+            s_axi_arready <= !ar_have_next && !core_reset_flag && !core_wait_next;
             ar_have <= ar_have_next;
             read_reset_hit <= !r_handshake && (read_reset_hit || (core_reset_flag && (ar_have || ar_handshake)));
         end

@@ -1,7 +1,8 @@
 // Coefficient set store: two single-port banks, one active and one idle, and the two table copies
-// that the core reads. Software reaches the idle bank through a row buffer over toggle handshakes
-// from the AXI side. An activation loads a set from the incoming bank into the spare copy, checks
-// it, offers it to the sequencer and changes the bank roles when the sequencer takes it.
+// that the core reads. Software reaches the idle bank over toggle handshakes from the AXI side, and
+// a word write reads its row, merges the word and writes the row back. An activation loads a set
+// from the incoming bank into the spare copy, checks it, offers it to the sequencer and changes the
+// bank roles when the sequencer takes it.
 module dpd_set_store #(
     parameter SLOTS = 8
 ) (
@@ -14,8 +15,10 @@ module dpd_set_store #(
     input  wire                  store_write,
     input  wire [8:0]            store_address,
     input  wire [31:0]           store_write_data,
+    input  wire [3:0]            store_strobe,
     output reg                   store_acknowledge,
     output reg  [31:0]           store_read_data,
+    output wire                  store_busy,
     input  wire                  activate_request,
     input  wire [3:0]            activate_set,
     input  wire                  activate_swap,
@@ -58,10 +61,12 @@ module dpd_set_store #(
     reg [2:0]   issue_row;
     reg         current_copy;
 
-    reg         read_stage1;
-    reg         read_stage2;
-    reg         read_bank;
-    reg [1:0]   read_word;
+    reg         access_stage1;
+    reg         access_stage2;
+    reg         write_stage;
+    reg         access_write;
+    reg         access_bank;
+    reg [1:0]   access_word;
 
     reg         load_issue_valid;
     reg [2:0]   load_issue_row;
@@ -81,8 +86,6 @@ module dpd_set_store #(
     reg [7:0]   ram_address [0:1];
     reg [127:0] ram_write_data;
     wire [127:0] ram_read_data [0:1];
-
-    reg [31:0]  row_buffer [0:2];
 
     // Core reset flag for the AXI side
     always @(posedge clk) begin
@@ -105,77 +108,97 @@ module dpd_set_store #(
     // Request decode
     wire access_pending = store_request != store_acknowledge;
     wire activate_pending = activate_request != activate_acknowledge;
-    wire act_start = act_state == ACT_IDLE && activate_pending && !link_hold;
+    wire access_busy = access_stage1 || access_stage2 || write_stage;
+    wire act_start = act_state == ACT_IDLE && activate_pending && !link_hold && !access_busy;
     wire bank_taken = (act_state != ACT_IDLE && act_swap) || (act_start && activate_swap);
-    wire access_start = access_pending && !read_stage1 && !read_stage2 && !link_hold && !bank_taken;
-    wire [1:0] access_word = store_address[1:0];
-    wire access_reaches_ram = access_start && (!store_write || access_word == 2'd3);
+    wire access_start = access_pending && !access_busy && !link_hold && !bank_taken;
+    wire merge = access_stage2 && access_write;
     wire load_issue = act_state == ACT_LOAD;
+
+    // The AXI side holds its READY outputs low after its own reset until this is low.
+    assign store_busy = act_state != ACT_IDLE || access_busy;
 
     // Access handshake
     always @(posedge clk) begin
         if (link_hold) begin
             store_acknowledge <= store_request;
-        end else if (access_start && store_write) begin
-            store_acknowledge <= store_request;
-        end else if (read_stage2) begin
+        end else if ((access_stage2 && !access_write) || write_stage) begin
             store_acknowledge <= store_request;
         end
     end
 
-    // Read pipeline
+    // Access pipeline
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            read_stage1 <= 1'b0;
-            read_stage2 <= 1'b0;
+            access_stage1 <= 1'b0;
+            access_stage2 <= 1'b0;
+            write_stage <= 1'b0;
         end else begin
-            read_stage1 <= access_start && !store_write;
-            read_stage2 <= read_stage1;
+            access_stage1 <= access_start;
+            access_stage2 <= access_stage1;
+            write_stage <= merge;
         end
     end
 
     always @(posedge clk) begin
         if (access_start) begin
-            read_bank <= idle_bank;
-            read_word <= access_word;
+            access_write <= store_write;
+            access_bank <= idle_bank;
+            access_word <= store_address[1:0];
         end
     end
 
     always @(posedge clk) begin
-        if (read_stage2) begin
-            store_read_data <= ram_read_data[read_bank][read_word*32 +: 32];
+        if (access_stage2) begin
+            store_read_data <= ram_read_data[access_bank][access_word*32 +: 32];
         end
     end
 
-    // Row buffer
-    always @(posedge clk) begin
-        if (access_start && store_write && access_word != 2'd3) begin
-            row_buffer[access_word] <= store_write_data;
+    // Row merge
+    wire [127:0] access_row = ram_read_data[access_bank];
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : merge_lanes
+            localparam integer WORD = lane / 4;
+            localparam integer BYTE = lane % 4;
+
+            wire replace = access_word == WORD[1:0] && store_strobe[BYTE];
+
+            always @(posedge clk) begin
+                if (merge) begin
+                    ram_write_data[8*lane +: 8] <= replace ? store_write_data[8*BYTE +: 8] : access_row[8*lane +: 8];
+                end
+            end
         end
-    end
+    endgenerate
 
     // Bank inputs
     genvar bank;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             wire load_uses_bank = load_issue && act_bank == bank;
-            wire access_uses_bank = access_reaches_ram && idle_bank == bank;
+            wire access_uses_bank = access_start && idle_bank == bank;
+            wire merge_uses_bank = merge && access_bank == bank;
 
             always @(posedge clk) begin
                 if (!core_rst_n) begin
                     ram_enable[bank] <= 1'b0;
                 end else begin
-                    ram_enable[bank] <= load_uses_bank || access_uses_bank;
+                    ram_enable[bank] <= load_uses_bank || access_uses_bank || merge_uses_bank;
                 end
             end
 
+            // The row write keeps the address of its own read.
             always @(posedge clk) begin
                 if (load_uses_bank) begin
                     ram_write[bank] <= 1'b0;
                     ram_address[bank] <= {1'b0, act_set, issue_row};
                 end else if (access_uses_bank) begin
-                    ram_write[bank] <= store_write;
+                    ram_write[bank] <= 1'b0;
                     ram_address[bank] <= {1'b0, store_address[8:2]};
+                end else if (merge_uses_bank) begin
+                    ram_write[bank] <= 1'b1;
                 end
             end
 
@@ -190,12 +213,6 @@ module dpd_set_store #(
             );
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (access_reaches_ram && store_write) begin
-            ram_write_data <= {store_write_data, row_buffer[2], row_buffer[1], row_buffer[0]};
-        end
-    end
 
     // Activation sequence
     wire set_legal;
@@ -272,6 +289,8 @@ module dpd_set_store #(
     wire act_refuse = act_state == ACT_DECIDE && !set_legal;
     wire act_accept = act_state == ACT_OFFER && switch_done;
 
+    // An activation that an AXI reset cut still completes, but answers no request and reports no
+    // refusal, as if it had ended before the reset.
     always @(posedge clk) begin
         if (!core_rst_n || axi_in_reset) begin
             act_owned <= 1'b0;
@@ -291,7 +310,7 @@ module dpd_set_store #(
     always @(posedge clk) begin
         if (!core_rst_n || axi_in_reset) begin
             activate_refused <= 1'b0;
-        end else if (act_refuse) begin
+        end else if (act_refuse && act_owned) begin
             activate_refused <= 1'b1;
         end else if (act_accept) begin
             activate_refused <= 1'b0;

@@ -105,21 +105,33 @@ module dpd_slot_sequencer #(
         end
     endfunction
 
-    // Frame position and frame number, one-hot rings
+    // Frame position and frame number, one-hot rings. From reset until the first sample the
+    // position stays in the first cycle of a frame with s_axis_tready high, so the first accepted
+    // sample starts frame 0 and a periodic source sees the same latency whenever the reset ended.
     reg [5:0] position;
     reg [5:0] frame;
+    reg       waiting;
+
+    wire accept = s_axis_tvalid & s_axis_tready;
+    wire hold = waiting & position[0] & ~accept;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
             position <= 6'b100000;
             frame <= 6'b100000;
+            waiting <= 1'b1;
             s_axis_tready <= 1'b0;
         end else begin
-            position <= {position[4:0], position[5]};
+            if (!hold) begin
+                position <= {position[4:0], position[5]};
+            end
             if (position[5]) begin
                 frame <= {frame[4:0], frame[5]};
             end
-            s_axis_tready <= position[5];
+            if (accept) begin
+                waiting <= 1'b0;
+            end
+            s_axis_tready <= position[5] | hold;
         end
     end
 
@@ -138,8 +150,13 @@ module dpd_slot_sequencer #(
     reg          decode_copy;
     reg          decode_restart;
 
-    wire         accept = s_axis_tvalid & s_axis_tready;
     wire [5:0]   arriving = frame & {6{position[0]}};
+
+    // A switch meets an arriving sample only while waiting for the first sample after reset, and
+    // that sample then takes the new copy and count.
+    wire         restart_now = switch_done & decode_restart;
+    wire         copy_next = switch_done ? decode_copy : copy_current;
+    wire [5:0]   history_now = restart_now ? 6'b111100 : history_next;
 
     always @(posedge clk) begin : context_update
         integer c;
@@ -155,31 +172,33 @@ module dpd_slot_sequencer #(
             pointer_next <= 5'd0;
             last_context <= 6'd0;
         end else begin
+            // The last old sample makes no further history accesses after a restart
             for (c = 0; c < 6; c = c + 1) begin
                 if (arriving[c]) begin
                     context_valid[c] <= accept;
-                    context_copy[c] <= copy_current;
-                    context_access[c] <= ~history_next[5];
-                    context_history[c*6 +: 6] <= history_next;
+                    context_copy[c] <= copy_next;
+                    context_access[c] <= ~history_now[5];
+                    context_history[c*6 +: 6] <= history_now;
                     context_pointer[c*5 +: 5] <= pointer_next;
+                end else if (restart_now && last_context[c]) begin
+                    context_access[c] <= 1'b0;
                 end
             end
 
             if (accept) begin
                 last_context <= arriving;
                 pointer_next <= pointer_next + 5'd1;
-                if (history_next != 6'd31) begin
-                    history_next <= history_next + 6'd1;
-                end
             end
 
-            // Table switch, always in the last clock of a frame
+            if (accept && history_now != 6'd31) begin
+                history_next <= history_now + 6'd1;
+            end else if (restart_now) begin
+                history_next <= 6'b111100;
+            end
+
+            // Table switch, in the last clock of a frame or while waiting for the first sample
             if (switch_done) begin
                 copy_current <= decode_copy;
-                if (decode_restart) begin
-                    history_next <= 6'b111100;
-                    context_access <= context_access & ~last_context;
-                end
             end
         end
     end
@@ -192,10 +211,10 @@ module dpd_slot_sequencer #(
     always @* begin : effective_values
         integer c;
 
-        effective_copy = (context_copy & ~arriving) | (arriving & {6{copy_current}});
-        effective_access = (context_valid & context_access & ~arriving) | (arriving & {6{~history_next[5]}});
+        effective_copy = (context_copy & ~arriving) | (arriving & {6{copy_next}});
+        effective_access = (context_valid & context_access & ~arriving) | (arriving & {6{~history_now[5]}});
         for (c = 0; c < 6; c = c + 1) begin
-            effective_history[c*6 +: 6] = arriving[c] ? history_next : context_history[c*6 +: 6];
+            effective_history[c*6 +: 6] = arriving[c] ? history_now : context_history[c*6 +: 6];
         end
     end
 
@@ -361,7 +380,7 @@ module dpd_slot_sequencer #(
                     end
                 end
                 DECODE_READY: begin
-                    if (position[4]) begin
+                    if (position[4] || hold) begin
                         switch_done <= 1'b1;
                         decode_state <= DECODE_HOLD;
                     end
@@ -379,7 +398,6 @@ module dpd_slot_sequencer #(
     // Copies in use
     wire [5:0] finished = (frames_back(frame, 5) & {6{position[5]}}) | arriving;
     wire [5:0] in_flight = context_valid & ~finished;
-    wire       copy_next = switch_done ? decode_copy : copy_current;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin

@@ -67,8 +67,10 @@ module halfmoon_dpd #(
     wire                 store_write;
     wire [8:0]           store_address;
     wire [31:0]          store_write_data;
+    wire [3:0]           store_strobe;
     wire                 store_acknowledge;
     wire [31:0]          store_read_data;
+    wire                 store_busy;
     wire                 activate_request;
     wire [3:0]           activate_set;
     wire                 activate_swap;
@@ -120,8 +122,10 @@ module halfmoon_dpd #(
         .store_write          (store_write),
         .store_address        (store_address),
         .store_write_data     (store_write_data),
+        .store_strobe         (store_strobe),
         .store_acknowledge    (store_acknowledge),
         .store_read_data      (store_read_data),
+        .store_busy           (store_busy),
         .activate_request     (activate_request),
         .activate_set         (activate_set),
         .activate_swap        (activate_swap),
@@ -144,8 +148,10 @@ module halfmoon_dpd #(
         .store_write          (store_write),
         .store_address        (store_address),
         .store_write_data     (store_write_data),
+        .store_strobe         (store_strobe),
         .store_acknowledge    (store_acknowledge),
         .store_read_data      (store_read_data),
+        .store_busy           (store_busy),
         .activate_request     (activate_request),
         .activate_set         (activate_set),
         .activate_swap        (activate_swap),

@@ -301,6 +301,7 @@ package halfmoon_dpd_tb_model;
     logic [31:0] number;
     logic has_expect;
     logic [31:0] expect_word;
+    logic [63:0] valid_from;
   } sample_t;
 
   localparam int OKAY = 0;
@@ -384,7 +385,15 @@ package halfmoon_dpd_tb_model;
     static logic [31:0] expect_queue[$];
     static int source_count = 0;
 
+    // with a period, TVALID rises only at edges source_phase modulo source_period, as from CFR
+    static int source_period = 0;
+    static int source_phase = 0;
+    static longint source_from = 0;
+    static int from_valid_checked = 0;
+
     static function bit source_wants();
+      if (source_period > 0 && ((cycle + 1) % source_period != source_phase || cycle + 1 < source_from))
+        return 0;
       return source_on && random_range(0, 99) < source_rate && (!source_from_queue || source_queue.size() > 0);
     endfunction
 
@@ -420,10 +429,12 @@ package halfmoon_dpd_tb_model;
     static int lost_at_reset = 0;
     static int file_checked = 0;
 
-    static function void accept(longint at, logic [31:0] data);
+    // valid_from is the first edge at which TVALID was high for the sample, or -1 when not measured
+    static function void accept(longint at, logic [31:0] data, longint valid_from);
       sample_t sample;
       sample.at = at;
       sample.data = data;
+      sample.valid_from = valid_from;
       sample.number = sample_number++;
       sample.has_expect = 0;
       sample.expect_word = 0;
@@ -526,6 +537,12 @@ package halfmoon_dpd_tb_model;
       if (!seen)
         return;
       outputs_checked++;
+      if (longint'(sample.valid_from) >= 0) begin
+        from_valid_checked++;
+        if (cycle - longint'(sample.valid_from) != LATENCY)
+          fail($sformatf("output of sample %0d came %0d clocks after TVALID first rose at cycle %0d, expected %0d",
+                         sample.number, cycle - longint'(sample.valid_from), sample.valid_from, LATENCY));
+      end
       if (survivors.size() == 0) begin
         text = $sformatf("output of sample %0d (accepted at cycle %0d, input %08h): got %08h, expected",
                          sample.number, sample.at, sample.data, got);
@@ -591,6 +608,7 @@ package halfmoon_dpd_tb_model;
     static int wr_activation[MAX_TRANSFERS];
     static longint wr_accepted_at[MAX_TRANSFERS];
     static longint wr_seen_at[MAX_TRANSFERS];
+    static logic [3:0] wr_strobe[MAX_TRANSFERS];
     static int wr_posted = 0;
 
     static logic [11:0] rd_addr[MAX_TRANSFERS];
@@ -618,6 +636,7 @@ package halfmoon_dpd_tb_model;
       wr_activation[id] = -1;
       wr_accepted_at[id] = -1;
       wr_seen_at[id] = -1;
+      wr_strobe[id] = 4'hf;
       wr_posted++;
       return id;
     endfunction
@@ -689,8 +708,7 @@ package halfmoon_dpd_tb_model;
     // Shadow of the registers and both banks
 
     static logic [31:0] shadow[2][SETS][4 * ROWS];
-    static bit [ROWS-1:0] rows_known[2][SETS];
-    static logic [31:0] row_buffer[3];
+    static bit [4*ROWS-1:0] words_known[2][SETS];
     static int active_bank = 0;
     static int active_set = 0;
     static logic [31:0] activate_value = 0;
@@ -702,12 +720,10 @@ package halfmoon_dpd_tb_model;
     static function void clear_shadow();
       for (int bank = 0; bank < 2; bank++)
         for (int set_number = 0; set_number < SETS; set_number++) begin
-          rows_known[bank][set_number] = '0;
+          words_known[bank][set_number] = '0;
           for (int word = 0; word < 4 * ROWS; word++)
             shadow[bank][set_number][word] = '0;
         end
-      for (int k = 0; k < 3; k++)
-        row_buffer[k] = '0;
     endfunction
 
     static function logic [11:0] store_address(int set_number, int row, int word);
@@ -715,15 +731,30 @@ package halfmoon_dpd_tb_model;
     endfunction
 
     static function int store_write(int set_number, int row, int word, logic [31:0] data);
-      if (word < 3) begin
-        row_buffer[word] = data;
-      end else begin
-        for (int k = 0; k < 3; k++)
-          shadow[1 - active_bank][set_number][4 * row + k] = row_buffer[k];
-        shadow[1 - active_bank][set_number][4 * row + 3] = data;
-        rows_known[1 - active_bank][set_number][row] = 1;
-      end
-      return post_write(store_address(set_number, row, word), data, OKAY);
+      return store_write_bytes(set_number, row, word, data, 4'hf);
+    endfunction
+
+    // a write changes only the bytes of its own word that WSTRB selects
+    static function int store_write_bytes(int set_number, int row, int word, logic [31:0] data, logic [3:0] strobe);
+      int id;
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane])
+          shadow[1 - active_bank][set_number][4 * row + word][8 * lane +: 8] = data[8 * lane +: 8];
+      if (strobe == 4'hf)
+        words_known[1 - active_bank][set_number][4 * row + word] = 1;
+      id = post_write(store_address(set_number, row, word), data, OKAY);
+      wr_strobe[id] = strobe;
+      return id;
+    endfunction
+
+    static function logic [31:0] idle_word(int set_number, int row, int word);
+      return shadow[1 - active_bank][set_number][4 * row + word];
+    endfunction
+
+    // the same index fields and unused bits with a new coefficient part
+    static function logic [31:0] with_new_coef(logic [31:0] word);
+      int value = coef_value(random_real(-0.9, 0.9));
+      return {word[31:18], value[17:0]};
     endfunction
 
     // the rows that a set of SLOTS entries uses, written in word order
@@ -743,13 +774,14 @@ package halfmoon_dpd_tb_model;
       int id = -1;
       for (int row = 0; row < SLOTS / 2; row++)
         for (int word = 0; word < 4; word++)
-          id = post_read(store_address(set_number, row, word), OKAY, 1, shadow[1 - active_bank][set_number][4 * row + word]);
+          id = post_read(store_address(set_number, row, word), OKAY, words_known[1 - active_bank][set_number][4 * row + word],
+                         shadow[1 - active_bank][set_number][4 * row + word]);
       return id;
     endfunction
 
     static function bit set_known(int bank, int set_number);
-      for (int row = 0; row < SLOTS / 2; row++)
-        if (!rows_known[bank][set_number][row])
+      for (int word = 0; word < 2 * SLOTS; word++)
+        if (!words_known[bank][set_number][word])
           return 0;
       return 1;
     endfunction
@@ -1189,6 +1221,7 @@ module halfmoon_dpd_tb;
   int measure_count = 0;
   longint latency_accept = -1;
   longint latency_seen = -1;
+  longint valid_from = -1;
 
   logic [128:0] capture_seen[4];
   longint capture_from = 4;
@@ -1233,15 +1266,16 @@ module halfmoon_dpd_tb;
       one_cycle_pulse = 0;
     end
 
-    // one s_axis_tready in every frame
+    // s_axis_tready high from two clocks after rst_n until the first sample, whose acceptance
+    // starts frame 0, then in the first cycle of every frame
     if (core_in_reset) begin
       if (s_axis_tready && now >= core_low_edge + 2)
         bench::fail("s_axis_tready high while the core is in reset");
     end else if (last_ready < 0) begin
-      if (s_axis_tready && now >= core_low_edge + 2)
+      if (!s_axis_tready && now >= core_high_edge + 2)
+        bench::fail("s_axis_tready low before the first sample after rst_n");
+      if (s_axis_tready && s_axis_tvalid && now >= core_high_edge + 2)
         last_ready = now;
-      else if (now > core_high_edge + 2 * FRAME)
-        bench::fail($sformatf("no s_axis_tready within %0d cycles of the end of rst_n", 2 * FRAME));
     end else if (s_axis_tready) begin
       if (now - last_ready != FRAME)
         bench::fail($sformatf("s_axis_tready %0d cycles after the previous one", now - last_ready));
@@ -1251,13 +1285,15 @@ module halfmoon_dpd_tb;
       last_ready = now;
     end
 
-    // accept
+    // accept; valid_from is the first edge of TVALID for the sample on the bus
+    if (s_axis_tvalid && valid_from < 0)
+      valid_from = now;
     was_accepted = s_axis_tvalid && s_axis_tready;
     if (was_accepted) begin
       if (core_in_reset || now <= core_low_edge + 1) begin
         bench::lost_at_reset++;
       end else begin
-        bench::accept(now, s_axis_tdata);
+        bench::accept(now, s_axis_tdata, bench::source_period > 0 ? valid_from : -1);
         if (measure) begin
           if (measure_first < 0)
             measure_first = now;
@@ -1290,6 +1326,8 @@ module halfmoon_dpd_tb;
     end
 
     // next input
+    if (was_accepted)
+      valid_from = -1;
     if (was_accepted || !s_axis_tvalid) begin
       s_axis_tvalid <= 0;
       if (bench::source_wants()) begin
@@ -1344,7 +1382,7 @@ module halfmoon_dpd_tb;
       w_wait = axi_random ? bench::random_range(0, 3) : 0;
       s_axi_awaddr <= bench::wr_addr[id];
       s_axi_wdata <= bench::wr_data[id];
-      s_axi_wstrb <= axi_random ? 4'(bench::random32()) : 4'hf;
+      s_axi_wstrb <= axi_random && !bench::wr_addr[id][11] ? 4'(bench::random32()) : bench::wr_strobe[id];
       s_axi_awprot <= axi_random ? 3'(bench::random32()) : 3'd0;
       if (aw_wait == 0)
         s_axi_awvalid <= 1;
@@ -1798,6 +1836,18 @@ module halfmoon_dpd_tb;
     activate(13, 0, 1);
     check_status();
     wait_samples(80);
+
+    // S2: in the old table the last entry is a product of level 1 to 4 delayed by one or two
+    // samples. The index change comes at full rate, so the last old samples still need the
+    // values that the samples before them wrote just ahead of the switch.
+    bench::special_every = 5;
+    for (int level = 1; level <= 4; level++)
+      for (int delay = 1; delay <= 2; delay++) begin
+        load_and_activate(14, bench::line_table(level + 1, 0, level, delay));
+        wait_samples(12);
+        load_and_activate(15, bench::new_coefficients(bench::line_table(level + 1, 0, level, delay + 1)));
+        wait_samples(12);
+      end
     finish_test();
   endtask
 
@@ -1887,6 +1937,31 @@ module halfmoon_dpd_tb;
     wait_write(last);
     check_status();
     wait_samples(100);
+
+    // S3: a lone word write changes only its own bytes, after a full row of another set
+    void'(bench::load_set(13, tables[1]));
+    void'(bench::load_set(14, tables[3]));
+    void'(bench::load_rows(15, tables[0], 1));
+    void'(bench::store_write(14, 1, 3, bench::with_new_coef(bench::idle_word(14, 1, 3))));
+    void'(bench::store_write(14, 2, 0, bench::with_new_coef(bench::idle_word(14, 2, 0))));
+    void'(bench::store_write_bytes(14, 3, 1, bench::idle_word(14, 3, 1) ^ 32'hff80_ff5a, 4'b0101));
+    check_idle_set(14);
+    activate(14, 1, 1);
+    wait_samples(40);
+
+    // S3: a swap between two word writes of one row mixes nothing
+    void'(bench::load_set(13, tables[2]));
+    void'(bench::store_write(13, 0, 0, bench::with_new_coef(bench::idle_word(13, 0, 0))));
+    void'(bench::store_write(13, 0, 1, bench::with_new_coef(bench::idle_word(13, 0, 1))));
+    activate(13, 1, 1);
+    void'(bench::store_write(13, 0, 2, bench::with_new_coef(bench::idle_word(13, 0, 2))));
+    void'(bench::store_write(13, 0, 3, bench::with_new_coef(bench::idle_word(13, 0, 3))));
+    check_idle_set(13);
+    wait_samples(40);
+    activate(13, 1, 1);
+    check_idle_set(13);
+    check_status();
+    wait_samples(60);
     finish_test();
   endtask
 
@@ -2002,6 +2077,47 @@ module halfmoon_dpd_tb;
     activate(6, 0, 1);
     wait_samples(100);
     check_status();
+
+    // S6: rst_n after one swap makes bank 0 active again, and re-selecting the set reloads bank 0's copy
+    core_reset(8);
+    void'(bench::load_set(7, bench::workload_a(0.9)));
+    activate(7, 1, 1);
+    void'(bench::load_set(7, bench::workload_b(0.9)));
+    wait_axi();
+    wait_samples(30);
+    core_reset(8);
+    check_status();
+    wait_samples(20);
+    activate(7, 0, 1);
+    check_status();
+    check_idle_set(7);
+    wait_samples(60);
+
+    // S6: rst_n while a swap to bank 1 waits for the old copy abandons it, and bank 0 stays active
+    void'(bench::load_set(8, bench::new_coefficients(bench::workload_a(0.6))));
+    activate(8, 1, 1);
+    void'(bench::load_set(8, bench::workload_b(1.1)));
+    activate(8, 1, 1);
+    void'(bench::load_set(8, bench::workload_a(1.2)));
+    activate(8, 0, 1);
+    write_id = bench::post_activate(8, 1, 0);
+    while (bench::wr_state[write_id] == POSTED)
+      @(posedge clk);
+    clk_cycles(12);
+    @(posedge clk);
+    rst_n <= 0;
+    clk_cycles(6);
+    rst_n <= 1;
+    wait_write(write_id);
+    bench::after_core_reset(1);
+    if (!bench::reset_answer("swap", bench::wr_accepted_at[write_id], bench::wr_seen_at[write_id], bench::wr_resp[write_id], core_low_edge))
+      bench::fail("bench error: the swap ended before rst_n");
+    check_status();
+    wait_samples(20);
+    activate(8, 0, 1);
+    check_status();
+    check_idle_set(8);
+    wait_samples(60);
     finish_test();
   endtask
 
@@ -2080,7 +2196,66 @@ module halfmoon_dpd_tb;
     wait_samples(100);
     check_status();
     wait_samples(100);
+
+    // S5: aresetn behind a swap that waits for the old copy, one that is loading, and a refused one
+    axi_reset_behind_swap(4, bench::workload_a(0.8), 1);
+    wait_samples(40);
+    axi_reset_behind_swap(5, bench::new_coefficients(bench::workload_a(0.8)), 0);
+    wait_samples(40);
+    axi_reset_behind_swap(6, bench::illegal_set_of(bench::workload_b(0.7)), 0);
+    wait_samples(40);
+    check_idle_set(4);
+    check_idle_set(6);
+    activate(4, 1, 1);
+    check_idle_set(5);
+    check_status();
+    wait_samples(60);
     finish_test();
+  endtask
+
+  // A swap is cut by aresetn once the core has it. It completes, and READY stays low until it has,
+  // so a STATUS read and a lone word write in the first cycle after aresetn see the new bank roles.
+  // The word must read back once its response has come.
+  task automatic axi_reset_behind_swap(int set_number, table_t t, bit after_reload);
+    int swap_id;
+    int status_id;
+    int write_id;
+    int write_set;
+    int word;
+    logic [31:0] data;
+    void'(bench::load_set(set_number, t));
+    write_set = bench::active_set;
+    if (!bench::active_set_usable(write_set))
+      bench::fail($sformatf("bench error: active set %0d is not known", write_set));
+    if (after_reload)
+      activate(write_set, 0, 1);
+    else
+      wait_axi();
+    swap_id = bench::post_activate(set_number, 1, 0);
+    if (bench::refused)
+      write_set = set_number;
+    while (bench::wr_state[swap_id] == POSTED)
+      @(posedge aclk);
+    aresetn <= 0;
+    aclk_cycles(1);
+    status_id = bench::post_read(STATUS, OKAY, 0, 0);
+    word = bench::random_range(0, 3);
+    data = bench::with_new_coef(bench::idle_word(write_set, 1, word));
+    write_id = bench::store_write(write_set, 1, word, data);
+    axi_release = 1;
+    while (!aresetn)
+      @(posedge aclk);
+    bench::refused = 0;
+    if (bench::wr_seen_at[swap_id] >= 0)
+      bench::fail("bench error: the swap was answered before aresetn");
+    wait_write(write_id);
+    wait_read(status_id);
+    $display("swap of set %0d accepted at cycle %0d, aresetn from cycle %0d to %0d; STATUS accepted at cycle %0d, word write at cycle %0d, answered at cycle %0d",
+             set_number, bench::wr_accepted_at[swap_id], axi_low_edge, axi_high_edge, bench::rd_accepted_at[status_id],
+             bench::wr_accepted_at[write_id], bench::wr_seen_at[write_id]);
+    bench::check_status(status_id);
+    read_check(bench::store_address(write_set, 1, word), OKAY, data);
+    check_idle_set(write_set);
   endtask
 
   // Every line position (slot, bank and row) at every level that fits, decoded into both table
@@ -2110,6 +2285,80 @@ module halfmoon_dpd_tb;
           tables++;
         end
     $display("lines: %0d tables", tables);
+    finish_test();
+  endtask
+
+  // S4: rst_n ends at each of the six phases of a source that presents one sample a frame at a
+  // fixed phase, starting after the reset. Every output must come LATENCY clocks after TVALID first
+  // rose. Group 0 starts the source as early as it can. In groups 1 to 4 an activation reaches
+  // the core before the first sample, which comes a varying number of clocks after the AW and W
+  // handshake, so that it falls before, beside and after the table switch. Group 5 starts the
+  // source only after the response.
+  task automatic test_reset_phase();
+    table_t tables[3];
+    int offsets[6] = '{0, 14, 14, 20, 20, 2};
+    int reset_phase;
+    int group;
+    int grid;
+    int set_number;
+    int write_id;
+    longint start_at;
+    watchdog_cycles = 40000;
+    start();
+    tables[0] = bench::workload_a(1.0);
+    tables[1] = bench::workload_b(0.8);
+    tables[2] = with_entry('0, 1, 0.75, -0.25, 0, 0, 0);
+    bench::source_period = FRAME;
+    for (int round = 0; round < 6 * FRAME; round++) begin
+      reset_phase = round % FRAME;
+      group = round / FRAME;
+      grid = group % 2 == 0 ? 0 : 3;
+      bench::source_phase = grid;
+      bench::source_rate = group == 3 ? 70 : 100;
+      drain();
+
+      // rst_n first seen high reset_phase clocks after an edge of the source's phase
+      @(posedge clk);
+      rst_n <= 0;
+      clk_cycles(6);
+      while (bench::cycle % FRAME != (grid + reset_phase) % FRAME)
+        @(posedge clk);
+      rst_n <= 1;
+      bench::after_core_reset(0);
+      start_at = bench::cycle + 2;
+      if (group == 0) begin
+        while ((start_at - grid) % FRAME != 0)
+          start_at++;
+        bench::source_from = start_at;
+        bench::source_on = 1;
+      end
+      clk_cycles(2);
+      if ((core_high_edge - grid) % FRAME != reset_phase)
+        bench::fail($sformatf("bench error: rst_n ended at cycle %0d, not at phase %0d", core_high_edge, reset_phase));
+
+      if (group > 0) begin
+        set_number = 1 + round % 8;
+        void'(bench::load_set(set_number, tables[round % 3]));
+        wait_axi();
+        write_id = bench::post_checked_activate(set_number, 1, 1);
+        if (group == 5)
+          wait_write(write_id);
+        else
+          while (bench::wr_state[write_id] == POSTED)
+            @(posedge clk);
+        start_at = bench::cycle + offsets[group];
+        while ((start_at - grid) % FRAME != 0)
+          start_at++;
+        bench::source_from = start_at;
+        bench::source_on = 1;
+      end
+      wait_samples(16);
+      $display("reset phase %0d, group %0d: rst_n high at cycle %0d, TVALID from cycle %0d", reset_phase, group, core_high_edge, start_at);
+    end
+    drain();
+    $display("%0d outputs checked from the first cycle of TVALID", bench::from_valid_checked);
+    if (bench::from_valid_checked != bench::outputs_checked)
+      bench::fail($sformatf("%0d outputs, %0d of them measured from TVALID", bench::outputs_checked, bench::from_valid_checked));
     finish_test();
   endtask
 
@@ -2166,6 +2415,7 @@ module halfmoon_dpd_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "bubbles": test_bubbles();
+      "reset_phase": test_reset_phase();
       "lines": test_lines();
       default: begin
         bench::fail({"unknown test ", test_name});

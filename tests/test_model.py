@@ -60,6 +60,19 @@ def test_index_change_restarts_history():
     assert outputs == [0, 0, 0, 0, 0, 0x00001000]
 
 
+def test_samples_before_an_index_change_keep_the_old_history():
+    # entry 3 is the product of entry 2 delayed by one sample, then by two
+    core = model.Predistorter(8)
+    old = [model.Entry((0, 0)), model.Entry((0, 0), 1, 1, 1), model.Entry(ONE, 2, 1, 0)]
+    new = [model.Entry((0, 0)), model.Entry((0, 0), 1, 1, 1), model.Entry(ONE, 2, 2, 0)]
+    assert core.activate(old)
+    outputs = [core.accept(0x00004000) for _ in range(5)]
+    assert outputs + [core.accept(0x00002000)] == [0, 0, 0, 0, 0, 0x00001000]
+    assert core.activate(new)
+    outputs = [core.accept(0x00004000) for _ in range(7)]
+    assert outputs == [0, 0, 0, 0, 0, 0, 0x00001000]
+
+
 def test_set_packing_round_trip():
     entries = [model.Entry((-(1 << 17), (1 << 17) - 1), 3, 31, 2), model.Entry((5, -5), 1, 7, 0)]
     words = model.pack_set(entries)
@@ -88,13 +101,68 @@ def test_committed_vectors_match_model(path):
         assert core.accept(pairs[2 * index]) == pairs[2 * index + 1]
 
 
-def test_row_written_with_word_three():
+def store_row(halfmoon, set_number, row):
+    return [halfmoon.read(model.store_address(set_number, row, word))[0] for word in range(4)]
+
+
+def test_word_write_changes_only_its_word():
     halfmoon = model.Halfmoon(8)
-    for word in range(3):
-        assert halfmoon.write(model.store_address(2, 1, word), 0x100 + word) == model.OKAY
-    assert halfmoon.read(model.store_address(2, 1, 0)) == (0, model.OKAY)
-    halfmoon.write(model.store_address(2, 1, 3), 0x103)
-    assert [halfmoon.read(model.store_address(2, 1, word))[0] for word in range(4)] == [0x100, 0x101, 0x102, 0x103]
+    for row in range(2):
+        for word in range(4):
+            assert halfmoon.write(model.store_address(2, row, word), 0x100 * row + word) == model.OKAY
+    halfmoon.write(model.store_address(2, 1, 3), 0x5003)
+    halfmoon.write(model.store_address(2, 1, 0), 0x5000)
+    assert store_row(halfmoon, 2, 0) == [0, 1, 2, 3]
+    assert store_row(halfmoon, 2, 1) == [0x5000, 0x101, 0x102, 0x5003]
+    halfmoon.write(model.store_address(2, 1, 1), 0xAABBCCDD, strobe=0b0101)
+    assert store_row(halfmoon, 2, 1)[1] == 0x00BB01DD
+
+
+def test_swap_between_word_writes():
+    halfmoon = model.Halfmoon(8)
+    for bank in range(2):
+        for word in range(4):
+            halfmoon.write(model.store_address(0, word, 0), 1 << 14)
+        halfmoon.write(model.ACTIVATE, 0x100)
+    halfmoon.write(model.store_address(4, 0, 0), 0x10)
+    halfmoon.write(model.store_address(4, 0, 1), 0x11)
+    assert halfmoon.write(model.ACTIVATE, 0x100) == model.OKAY
+    halfmoon.write(model.store_address(4, 0, 2), 0x12)
+    halfmoon.write(model.store_address(4, 0, 3), 0x13)
+    assert store_row(halfmoon, 4, 0) == [0, 0, 0x12, 0x13]
+    assert halfmoon.write(model.ACTIVATE, 0x100) == model.OKAY
+    assert store_row(halfmoon, 4, 0) == [0x10, 0x11, 0, 0]
+
+
+def test_core_reset_after_one_swap_selects_bank_zero():
+    halfmoon = model.Halfmoon(8)
+    tables = [[model.Entry((1 << 13, 0))], [model.Entry(ONE)]]
+    for table in tables:
+        for index, data in enumerate(model.pack_set(table)[:16]):
+            halfmoon.write(model.store_address(7, index // 4, index % 4), data)
+        assert halfmoon.write(model.ACTIVATE, 0x107) == model.OKAY
+    assert halfmoon.write(model.ACTIVATE, 0x107) == model.OKAY
+    assert halfmoon.read(model.STATUS)[0] & 0xFF == 1 | 7 << 4
+    halfmoon.core_reset()
+    assert halfmoon.read(model.STATUS) == (1 << 9, model.OKAY)
+    assert halfmoon.write(model.ACTIVATE, 0x007) == model.OKAY
+    assert halfmoon.read(model.STATUS) == (7 << 4, model.OKAY)
+    assert halfmoon.accept(0x20002000) == 0x20002000
+
+
+def test_axi_reset_keeps_completed_swap():
+    halfmoon = model.Halfmoon(8)
+    for index, data in enumerate(model.pack_set([model.Entry(ONE)])[:16]):
+        halfmoon.write(model.store_address(3, index // 4, index % 4), data)
+    assert halfmoon.write(model.ACTIVATE, 0x103) == model.OKAY
+    halfmoon.write(model.store_address(4, 0, 2), 1 << 23)
+    assert halfmoon.write(model.ACTIVATE, 0x104) == model.SLVERR
+    assert halfmoon.read(model.STATUS) == (1 | 3 << 4 | 1 << 8 | 1 << 9, model.OKAY)
+    halfmoon.axi_reset()
+    assert halfmoon.read(model.STATUS) == (1 | 3 << 4, model.OKAY)
+    halfmoon.write(model.store_address(9, 0, 0), 0x99)
+    assert halfmoon.read(model.store_address(9, 0, 0)) == (0x99, model.OKAY)
+    assert halfmoon.banks[1][9 * model.ROWS][0] == 0
 
 
 def test_swap_and_refusal_in_status():

@@ -1,0 +1,56 @@
+======================
+Trial synthesis, SLOTS
+======================
+
+The block was synthesized at full size from the first run, with scan flops
+swapped in after synthesis, on the slow corner at the specification's clock
+of 904 ps. The plan expected about 3,400 cells a slot and about 50,000 placed
+cells at ``SLOTS`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - ``SLOTS``
+     - Cells
+     - Standard-cell area (um2)
+     - Largest units
+   * - one three-multiply MAC lane per slot
+     - 12
+     - about 175,000
+     - not kept
+     - MAC
+   * - one three-multiply MAC lane per slot
+     - 8
+     - 116,739
+     - 14,262.6
+     - MAC 69,400, product unit 23,400
+   * - two time-shared MAC lanes (``b5b9252``)
+     - 8
+     - 71,411
+     - 9,198.8
+     - MAC 24,081, product unit 23,381, delay history 7,747, sequencer 6,003
+
+The logs of the first two netlists were on a build machine that was
+replaced, so only the figures above, which were read from them at the time,
+are left. The third is ``make synth`` at commit ``b5b9252``.
+
+``SLOTS`` = 12 was over the synthesis ceiling of 150,000 cells (1.5 times the
+specification's 100,000), and 8 is the least value allowed, so ``SLOTS`` is 8.
+Eight slots leave seven entries after the input, and the specification lists
+the tables that no longer fit.
+
+The per-slot MAC was far larger than planned, because a complex 18 by 18
+multiply with its sums takes about 8,700 cells in this library, against the
+plan's 3,000. Its lanes were also idle five cycles in six. The MAC now loads a
+sample's bases and coefficients into a staging register at cycle 31 and runs
+two lanes over four cycles. Each lane splits the coefficient into nine-bit
+halves as the product unit does, so no multiply has to close in one cycle
+without a register in the middle. This took 45,000 cells out, removed both
+multicycle exceptions, and cost two clocks of latency (39 of the 44 allowed).
+
+The old netlist's worst path at synthesis was 375 ps over, from the context
+select through a 19-bit pre-add into the lane operands. That path is gone.
+The product unit is now as large as the MAC, and 71,411 cells remain 43%
+above the plan's 50,000. A further cut would need the product unit shared in
+time as well, which its fixed seven-stage depth does not allow.
