@@ -29,11 +29,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
-# Multipliers are Booth-encoded. ABC's area script gives both fewer cells and less delay here than its speed
-# script. The platform's full-adder cells are kept out, because they fix every adder and incrementer as a ripple
-# chain that ABC can't restructure, which left paths about 1 ns over the period.
+# Adders must keep the Brent-Kung carry trees that Yosys builds. The generic ABC pass inside synth, the
+# platform's full-adder cells and Yosys's Booth multipliers all leave ripple chains that the final mapping can't
+# restructure: alone at the slow corner, a 28-bit add took 582 ps with the generic pass and 293 ps without it,
+# and an 18 by 9 multiply 866 ps with Booth encoding and 648 ps without. The final mapping uses ABC's area
+# script, which maps for delay with area recovery.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -booth
+export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

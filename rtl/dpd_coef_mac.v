@@ -1,7 +1,7 @@
 // Coefficient multiply-accumulate with output rounding. At cycle 31 after acceptance a sample's
 // bases and its table copy's coefficients are loaded into a staging register, and two lanes then
 // take two slots a cycle from it for SLOTS/2 cycles. Each complex multiply is split like those of
-// the product unit: the first stage forms upper and lower sums over nine-bit halves of the
+// the product unit: the first stage forms the products with the nine-bit halves of the
 // coefficient, the second adds them exactly, and the third adds both lanes into one exact
 // accumulator. The rounded result leaves the output register at cycle 38.
 module dpd_coef_mac #(
@@ -26,9 +26,20 @@ module dpd_coef_mac #(
 
     localparam STEPS = SLOTS / 2;
 
-    // (upper sum) * 512 + (lower sum), exact in 37 bits
-    function automatic [36:0] combine(input [27:0] upper, input [27:0] lower);
-        combine = {upper, 9'd0} + {{9{lower[27]}}, lower};
+    function automatic [36:0] widen27(input [26:0] x);
+        widen27 = {{10{x[26]}}, x};
+    endfunction
+
+    // (upper_a - upper_b) * 512 + (lower_a - lower_b), exact in 37 bits
+    function automatic [36:0] combine_difference(input [26:0] upper_a, input [26:0] upper_b,
+                                                 input [26:0] lower_a, input [26:0] lower_b);
+        combine_difference = {widen27(upper_a) - widen27(upper_b), 9'd0} + widen27(lower_a) - widen27(lower_b);
+    endfunction
+
+    // (upper_a + upper_b) * 512 + (lower_a + lower_b), exact in 37 bits
+    function automatic [36:0] combine_sum(input [26:0] upper_a, input [26:0] upper_b,
+                                          input [26:0] lower_a, input [26:0] lower_b);
+        combine_sum = {widen27(upper_a) + widen27(upper_b), 9'd0} + widen27(lower_a) + widen27(lower_b);
     endfunction
 
     function automatic [47:0] widen37(input [36:0] x);
@@ -160,26 +171,34 @@ module dpd_coef_mac #(
             wire signed [8:0]  coef_im_upper = operand[71:63];
             wire signed [9:0]  coef_im_lower = {1'b0, operand[62:54]};
 
-            // Upper and lower sums, re = br*cr - bi*ci, im = br*ci + bi*cr
-            reg signed [27:0] partial_re_upper;
-            reg signed [27:0] partial_re_lower;
-            reg signed [27:0] partial_im_upper;
-            reg signed [27:0] partial_im_lower;
+            // Products with the halves of the coefficient
+            reg signed [26:0] partial_rr_upper;
+            reg signed [26:0] partial_ii_upper;
+            reg signed [26:0] partial_ri_upper;
+            reg signed [26:0] partial_ir_upper;
+            reg signed [26:0] partial_rr_lower;
+            reg signed [26:0] partial_ii_lower;
+            reg signed [26:0] partial_ri_lower;
+            reg signed [26:0] partial_ir_lower;
 
             always @(posedge stage_clk[1]) begin
-                partial_re_upper <= basis_re * coef_re_upper - basis_im * coef_im_upper;
-                partial_re_lower <= basis_re * coef_re_lower - basis_im * coef_im_lower;
-                partial_im_upper <= basis_re * coef_im_upper + basis_im * coef_re_upper;
-                partial_im_lower <= basis_re * coef_im_lower + basis_im * coef_re_lower;
+                partial_rr_upper <= basis_re * coef_re_upper;
+                partial_ii_upper <= basis_im * coef_im_upper;
+                partial_ri_upper <= basis_re * coef_im_upper;
+                partial_ir_upper <= basis_im * coef_re_upper;
+                partial_rr_lower <= basis_re * coef_re_lower;
+                partial_ii_lower <= basis_im * coef_im_lower;
+                partial_ri_lower <= basis_re * coef_im_lower;
+                partial_ir_lower <= basis_im * coef_re_lower;
             end
 
-            // Exact products
+            // Exact products, re = br*cr - bi*ci, im = br*ci + bi*cr
             reg [36:0] product_re;
             reg [36:0] product_im;
 
             always @(posedge stage_clk[2]) begin
-                product_re <= combine(partial_re_upper, partial_re_lower);
-                product_im <= combine(partial_im_upper, partial_im_lower);
+                product_re <= combine_difference(partial_rr_upper, partial_ii_upper, partial_rr_lower, partial_ii_lower);
+                product_im <= combine_sum(partial_ri_upper, partial_ir_upper, partial_ri_lower, partial_ir_lower);
             end
 
             assign lane_product_re[l*37 +: 37] = product_re;

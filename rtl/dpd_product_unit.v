@@ -1,9 +1,8 @@
 // Three-operand basis product b_a * b_b * conj(b_c), seven register stages from operand select to
 // the basis registers, so that a result lands exactly as the next product phase issues. Each
 // complex multiply splits its second operand into a signed upper and an unsigned lower half of
-// nine bits: the first stage forms the upper and lower sums of each part, and the second adds
-// them exactly. The conjugate is folded into the signs of the second multiply, because negating
-// -1.0 overflows.
+// nine bits: the first stage forms the eight 18 by 9 products, and the second adds them exactly.
+// The conjugate is folded into the signs of the second multiply, because negating -1.0 overflows.
 module dpd_product_unit #(
     parameter SLOTS = 8
 ) (
@@ -21,9 +20,20 @@ module dpd_product_unit #(
     output wire [35:0]              result
 );
 
-    // (upper sum) * 512 + (lower sum), exact in 37 bits
-    function automatic [36:0] combine(input [27:0] upper, input [27:0] lower);
-        combine = {upper, 9'd0} + {{9{lower[27]}}, lower};
+    function automatic [36:0] widen27(input [26:0] x);
+        widen27 = {{10{x[26]}}, x};
+    endfunction
+
+    // (upper_a - upper_b) * 512 + (lower_a - lower_b), exact in 37 bits
+    function automatic [36:0] combine_difference(input [26:0] upper_a, input [26:0] upper_b,
+                                                 input [26:0] lower_a, input [26:0] lower_b);
+        combine_difference = {widen27(upper_a) - widen27(upper_b), 9'd0} + widen27(lower_a) - widen27(lower_b);
+    endfunction
+
+    // (upper_a + upper_b) * 512 + (lower_a + lower_b), exact in 37 bits
+    function automatic [36:0] combine_sum(input [26:0] upper_a, input [26:0] upper_b,
+                                          input [26:0] lower_a, input [26:0] lower_b);
+        combine_sum = {widen27(upper_a) + widen27(upper_b), 9'd0} + widen27(lower_a) + widen27(lower_b);
     endfunction
 
     // Round half to even to Q1.17 and saturate
@@ -104,7 +114,7 @@ module dpd_product_unit #(
         operand_c <= next_c;
     end
 
-    // First multiply, upper and lower sums of each part over the halves of b
+    // First multiply, the products of each part with the halves of b
     wire signed [17:0] a_re = operand_a[17:0];
     wire signed [17:0] a_im = operand_a[35:18];
     wire signed [8:0]  b_re_upper = operand_b[17:9];
@@ -112,28 +122,36 @@ module dpd_product_unit #(
     wire signed [8:0]  b_im_upper = operand_b[35:27];
     wire signed [9:0]  b_im_lower = {1'b0, operand_b[26:18]};
 
-    reg signed [27:0] first_re_upper;
-    reg signed [27:0] first_re_lower;
-    reg signed [27:0] first_im_upper;
-    reg signed [27:0] first_im_lower;
+    reg signed [26:0] first_rr_upper;
+    reg signed [26:0] first_ii_upper;
+    reg signed [26:0] first_ri_upper;
+    reg signed [26:0] first_ir_upper;
+    reg signed [26:0] first_rr_lower;
+    reg signed [26:0] first_ii_lower;
+    reg signed [26:0] first_ri_lower;
+    reg signed [26:0] first_ir_lower;
     reg [35:0] first_conj;
 
     always @(posedge stage_clk[1]) begin
-        first_re_upper <= a_re * b_re_upper - a_im * b_im_upper;
-        first_re_lower <= a_re * b_re_lower - a_im * b_im_lower;
-        first_im_upper <= a_re * b_im_upper + a_im * b_re_upper;
-        first_im_lower <= a_re * b_im_lower + a_im * b_re_lower;
+        first_rr_upper <= a_re * b_re_upper;
+        first_ii_upper <= a_im * b_im_upper;
+        first_ri_upper <= a_re * b_im_upper;
+        first_ir_upper <= a_im * b_re_upper;
+        first_rr_lower <= a_re * b_re_lower;
+        first_ii_lower <= a_im * b_im_lower;
+        first_ri_lower <= a_re * b_im_lower;
+        first_ir_lower <= a_im * b_re_lower;
         first_conj <= operand_c;
     end
 
-    // First multiply, exact sums
+    // First multiply, exact sums, re = a.re * b.re - a.im * b.im, im = a.re * b.im + a.im * b.re
     reg [36:0] first_re;
     reg [36:0] first_im;
     reg [35:0] sum_conj;
 
     always @(posedge stage_clk[2]) begin
-        first_re <= combine(first_re_upper, first_re_lower);
-        first_im <= combine(first_im_upper, first_im_lower);
+        first_re <= combine_difference(first_rr_upper, first_ii_upper, first_rr_lower, first_ii_lower);
+        first_im <= combine_sum(first_ri_upper, first_ir_upper, first_ri_lower, first_ir_lower);
         sum_conj <= first_conj;
     end
 
@@ -154,16 +172,24 @@ module dpd_product_unit #(
     wire signed [8:0]  c_im_upper = partial_conj[35:27];
     wire signed [9:0]  c_im_lower = {1'b0, partial_conj[26:18]};
 
-    reg signed [27:0] second_re_upper;
-    reg signed [27:0] second_re_lower;
-    reg signed [27:0] second_im_upper;
-    reg signed [27:0] second_im_lower;
+    reg signed [26:0] second_rr_upper;
+    reg signed [26:0] second_ii_upper;
+    reg signed [26:0] second_ir_upper;
+    reg signed [26:0] second_ri_upper;
+    reg signed [26:0] second_rr_lower;
+    reg signed [26:0] second_ii_lower;
+    reg signed [26:0] second_ir_lower;
+    reg signed [26:0] second_ri_lower;
 
     always @(posedge stage_clk[4]) begin
-        second_re_upper <= p_re * c_re_upper + p_im * c_im_upper;
-        second_re_lower <= p_re * c_re_lower + p_im * c_im_lower;
-        second_im_upper <= p_im * c_re_upper - p_re * c_im_upper;
-        second_im_lower <= p_im * c_re_lower - p_re * c_im_lower;
+        second_rr_upper <= p_re * c_re_upper;
+        second_ii_upper <= p_im * c_im_upper;
+        second_ir_upper <= p_im * c_re_upper;
+        second_ri_upper <= p_re * c_im_upper;
+        second_rr_lower <= p_re * c_re_lower;
+        second_ii_lower <= p_im * c_im_lower;
+        second_ir_lower <= p_im * c_re_lower;
+        second_ri_lower <= p_re * c_im_lower;
     end
 
     // Second multiply, exact sums
@@ -171,8 +197,8 @@ module dpd_product_unit #(
     reg [36:0] second_im;
 
     always @(posedge stage_clk[5]) begin
-        second_re <= combine(second_re_upper, second_re_lower);
-        second_im <= combine(second_im_upper, second_im_lower);
+        second_re <= combine_sum(second_rr_upper, second_ii_upper, second_rr_lower, second_ii_lower);
+        second_im <= combine_difference(second_ir_upper, second_ri_upper, second_ir_lower, second_ri_lower);
     end
 
     // Second rounding, written straight into the basis registers
