@@ -55,6 +55,7 @@
       "+test=model",
       "+test=tables",
       "+test=lines",
+      "+test=restarts",
       "+test=activate",
       "+test=core_reset",
       "+test=axi_reset",

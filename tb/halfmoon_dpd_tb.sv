@@ -699,6 +699,8 @@ package halfmoon_dpd_tb_model;
       rd_resp[id] = resp;
       rd_data[id] = data;
       rd_state[id] = DONE;
+      if (resp == 2'(SLVERR) && data != 0)
+        fail($sformatf("read %03h: SLVERR with data %08h, expected zero", rd_addr[id], data));
       if (rd_expect[id] != ANY && rd_expect[id] != int'(resp))
         fail($sformatf("read %03h: RRESP %0d, expected %0d", rd_addr[id], resp, rd_expect[id]));
       else if (rd_check_data[id] && data != rd_expect_data[id])
@@ -991,6 +993,43 @@ package halfmoon_dpd_tb_model;
         number++;
       end
       return with_entry(t, slot + 1, 0.9, -0.6, level + 1, samples_back, 0);
+    endfunction
+
+    // Three layouts with delays of the input and of products at levels 1 to 4. Each differs from
+    // the others in its index fields, so every change between them restarts the history.
+    static function table_t restart_table(int kind, int samples_back);
+      table_t t = '0;
+      t = with_entry(t, 1, 0.6, -0.1, 0, 0, 0);
+      case (kind)
+        0: begin
+          t = with_entry(t, 2, 0.5, 0.2, 1, 1, 1);
+          t = with_entry(t, 3, 0.7, -0.3, 2, samples_back, 0);
+          t = with_entry(t, 4, -0.4, 0.3, 3, 2, 1);
+          t = with_entry(t, 5, 0.5, 0.5, 4, samples_back, 0);
+          t = with_entry(t, 6, 0.3, -0.2, 4, 1, 1);
+          t = with_entry(t, 7, -0.3, 0.1, 6, 5, 1);
+          t = with_entry(t, 8, 0.4, 0.2, 7, samples_back, 0);
+        end
+        1: begin
+          t = with_entry(t, 2, -0.5, 0.2, 1, 1, 1);
+          t = with_entry(t, 3, 0.3, 0.3, 2, 1, 1);
+          t = with_entry(t, 4, 0.6, -0.4, 3, samples_back, 0);
+          t = with_entry(t, 5, 0.4, 0.1, 4, 1, 2);
+          t = with_entry(t, 6, -0.6, 0.3, 5, samples_back, 0);
+          t = with_entry(t, 7, 0.2, 0.4, 6, 1, 1);
+          t = with_entry(t, 8, 0.5, -0.5, 7, samples_back, 0);
+        end
+        default: begin
+          t = with_entry(t, 2, 0.4, -0.2, 1, samples_back, 0);
+          t = with_entry(t, 3, -0.3, 0.3, 2, 1, 1);
+          t = with_entry(t, 4, 0.2, 0.1, 3, samples_back, 0);
+          t = with_entry(t, 5, 0.6, 0.3, 4, 2, 1);
+          t = with_entry(t, 6, -0.4, -0.4, 5, 1, 3);
+          t = with_entry(t, 7, 0.5, 0.1, 6, samples_back, 0);
+          t = with_entry(t, 8, -0.2, 0.3, 7, 1, 2);
+        end
+      endcase
+      return t;
     endfunction
 
     static function table_t illegal_set_of(table_t t);
@@ -1340,6 +1379,7 @@ module halfmoon_dpd_tb;
   // AXI4-Lite master
 
   bit axi_random = 0;
+  bit hold_bready = 0;
   int wr_next = 0;
   int wr_current = -1;
   int b_queue[$];
@@ -1364,6 +1404,7 @@ module halfmoon_dpd_tb;
   bit axi_in_reset = 1;
   longint axi_low_edge = 2;
   longint axi_high_edge = -1;
+  longint ready_after_axi_reset = -1;
   bit last_bvalid = 0;
   bit last_bready = 0;
   bit last_rvalid = 0;
@@ -1412,7 +1453,10 @@ module halfmoon_dpd_tb;
     end else if (aresetn && axi_in_reset) begin
       axi_in_reset = 0;
       axi_high_edge = now;
+      ready_after_axi_reset = -1;
     end
+    if (!axi_in_reset && ready_after_axi_reset < 0 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      ready_after_axi_reset = now;
     if ((axi_in_reset && now >= axi_low_edge + 4) || (!axi_in_reset && now <= axi_high_edge + 2))
       if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_bresp != 0 || s_axi_arready || s_axi_rvalid || s_axi_rdata != 0 || s_axi_rresp != 0)
         bench::fail("an AXI4-Lite output is high during aresetn");
@@ -1545,7 +1589,7 @@ module halfmoon_dpd_tb;
       end
 
       present_next();
-      s_axi_bready <= axi_random ? bench::random_range(0, 3) != 0 : 1'b1;
+      s_axi_bready <= hold_bready ? 1'b0 : axi_random ? bench::random_range(0, 3) != 0 : 1'b1;
       s_axi_rready <= axi_random ? bench::random_range(0, 3) != 0 : 1'b1;
     end
   end
@@ -1962,7 +2006,46 @@ module halfmoon_dpd_tb;
     check_idle_set(13);
     check_status();
     wait_samples(60);
+
+    read_beside_held_response();
+    wait_samples(20);
     finish_test();
+  endtask
+
+  // Reads and writes run independently, so a set store read and a register read complete while
+  // the response of a set store write waits for BREADY. The read sees the written word.
+  task automatic read_beside_held_response();
+    int write_id;
+    int store_read;
+    int info_read;
+    int waited = 0;
+    logic [31:0] data;
+    wait_axi();
+    hold_bready = 1;
+    data = bench::with_new_coef(bench::idle_word(12, 2, 0));
+    write_id = bench::store_write(12, 2, 0, data);
+    while (bench::wr_seen_at[write_id] < 0 && waited < 100) begin
+      @(posedge aclk);
+      waited++;
+    end
+    if (bench::wr_seen_at[write_id] < 0)
+      bench::fail("no write response while BREADY is held low");
+    store_read = bench::post_read(bench::store_address(12, 2, 0), OKAY, 1, data);
+    info_read = bench::post_read(INFO, OKAY, 1, {8'd0, 8'(LATENCY), 8'(SETS), 8'(SLOTS)});
+    waited = 0;
+    while (bench::read_open(info_read) && waited < 100) begin
+      @(posedge aclk);
+      waited++;
+    end
+    if (bench::read_open(store_read) || bench::read_open(info_read))
+      bench::fail("reads waited for the B handshake of an earlier write");
+    else
+      $display("reads beside a held write response: B at cycle %0d, R at cycles %0d and %0d",
+               bench::wr_seen_at[write_id], bench::rd_seen_at[store_read], bench::rd_seen_at[info_read]);
+    if (!bench::write_open(write_id))
+      bench::fail("the write ended while BREADY was held low");
+    hold_bready = 0;
+    wait_axi();
   endtask
 
   task automatic test_core_reset();
@@ -2013,8 +2096,9 @@ module halfmoon_dpd_tb;
       bench::fail("no read or no write was outstanding at a one-cycle reset");
 
     // one-cycle resets at each clock of a set store read and write being taken; bank 1 is idle throughout
+    // An INFO read first leaves non-zero read data behind, which a refused read must not return.
     for (int phase = 0; phase < 6; phase++) begin
-      wait_axi();
+      check_info();
       @(posedge aclk);
       write_id = bench::post_write(bench::store_address(15, 0, phase % 3), 32'h0f0f_0000 + phase, ANY);
       read_id = bench::post_read(bench::store_address(1, 0, 0), ANY, 0, 0);
@@ -2124,6 +2208,7 @@ module halfmoon_dpd_tb;
   task automatic test_axi_reset();
     table_t t;
     int activation_id;
+    int swap_id;
     watchdog_cycles = 40000;
     start();
     t = bench::workload_b(1.0);
@@ -2195,14 +2280,17 @@ module halfmoon_dpd_tb;
     read_check(bench::store_address(13, 0, 0), OKAY, 32'h3c3c_0000);
     wait_samples(100);
     check_status();
+    check_ready_after_switch(activation_id);
     wait_samples(100);
 
     // S5: aresetn behind a swap that waits for the old copy, one that is loading, and a refused one
-    axi_reset_behind_swap(4, bench::workload_a(0.8), 1);
+    axi_reset_behind_swap(4, bench::workload_a(0.8), 1, swap_id);
     wait_samples(40);
-    axi_reset_behind_swap(5, bench::new_coefficients(bench::workload_a(0.8)), 0);
+    check_ready_after_switch(swap_id);
+    axi_reset_behind_swap(5, bench::new_coefficients(bench::workload_a(0.8)), 0, swap_id);
     wait_samples(40);
-    axi_reset_behind_swap(6, bench::illegal_set_of(bench::workload_b(0.7)), 0);
+    check_ready_after_switch(swap_id);
+    axi_reset_behind_swap(6, bench::illegal_set_of(bench::workload_b(0.7)), 0, swap_id);
     wait_samples(40);
     check_idle_set(4);
     check_idle_set(6);
@@ -2213,11 +2301,34 @@ module halfmoon_dpd_tb;
     finish_test();
   endtask
 
+  // After aresetn the READY outputs stay low until the core has no operation outstanding. An
+  // activation cut by the reset ends when its table takes over, and at full rate the first sample
+  // on the new table is accepted within a frame of that, so no READY may come earlier.
+  task automatic check_ready_after_switch(int write_id);
+    int activation = bench::wr_activation[write_id];
+    longint switched_at;
+    if (activation < 0)
+      return;
+    if (bench::source_rate != 100 || bench::source_period != 0)
+      bench::fail("bench error: the READY check after aresetn needs a full-rate source");
+    if (bench::branches.size() != 1 || !bench::branches[0].switched_cycle.exists(activation)) begin
+      bench::fail($sformatf("bench error: activation %0d cut by aresetn has no known switch", activation));
+      return;
+    end
+    switched_at = bench::branches[0].switched_cycle[activation];
+    $display("aresetn ended at cycle %0d, first READY at cycle %0d, activation %0d switched at the sample of cycle %0d",
+             axi_high_edge, ready_after_axi_reset, activation, switched_at);
+    if (switched_at < axi_high_edge)
+      bench::note("the activation ended before aresetn did, so the READY hold is not tested");
+    else if (ready_after_axi_reset < 0 || ready_after_axi_reset < switched_at - FRAME)
+      bench::fail($sformatf("a READY output rose at cycle %0d after aresetn, before the cut activation ended near cycle %0d",
+                            ready_after_axi_reset, switched_at));
+  endtask
+
   // A swap is cut by aresetn once the core has it. It completes, and READY stays low until it has,
   // so a STATUS read and a lone word write in the first cycle after aresetn see the new bank roles.
   // The word must read back once its response has come.
-  task automatic axi_reset_behind_swap(int set_number, table_t t, bit after_reload);
-    int swap_id;
+  task automatic axi_reset_behind_swap(int set_number, table_t t, bit after_reload, output int swap_id);
     int status_id;
     int write_id;
     int write_set;
@@ -2362,6 +2473,46 @@ module halfmoon_dpd_tb;
     finish_test();
   endtask
 
+  // History restarts at full rate, with the first new sample in each of the six sample contexts
+  // and each layout following the other two. The first samples after each restart need their
+  // delay values.
+  task automatic test_restarts();
+    table_t t;
+    int set_number = 0;
+    int next;
+    watchdog_cycles = 40000;
+    start();
+    bench::special_every = 4;
+    bench::source_on = 1;
+    wait_samples(8);
+    for (int phase = 0; phase < FRAME; phase++)
+      for (int kind = 0; kind < 3; kind++) begin
+        t = bench::restart_table(kind, 1 + (phase + kind) % 2);
+        set_number = (set_number + 1) % SETS;
+        void'(bench::load_set(set_number, t));
+        wait_axi();
+        while (bench::accepted % FRAME != phase)
+          @(posedge clk);
+        activate(set_number, 1, 1);
+        wait_samples(12);
+      end
+
+    // Back to back restarts from the active bank, so that the samples in flight at each one are
+    // only a few samples past the restart before it and still need their later delay values.
+    for (int k = 0; k < 6; k++)
+      void'(bench::load_set(1 + k, bench::restart_table(k % 3, 1 + k / 3)));
+    activate(1, 1, 1);
+    set_number = 1;
+    for (int round = 0; round < 36; round++) begin
+      next = 1 + set_number % 6;
+      wait_samples(round % 12);
+      activate(next, 0, 1);
+      set_number = next;
+    end
+    wait_samples(20);
+    finish_test();
+  endtask
+
   task automatic test_bubbles();
     table_t t;
     table_t next;
@@ -2417,6 +2568,7 @@ module halfmoon_dpd_tb;
       "bubbles": test_bubbles();
       "reset_phase": test_reset_phase();
       "lines": test_lines();
+      "restarts": test_restarts();
       default: begin
         bench::fail({"unknown test ", test_name});
         bench::finish_now();
