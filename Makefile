@@ -89,10 +89,35 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 include flow/views.mk
 
 # Sign-off, after everything else, with the project's own checks beside it
-signoff: final views
+signoff: final views check-own
 	checks/scan_shift.sh
 	$(MAKE) check-models check-abutment
 	signoff run signoff/halfmoon_dpd.toml
+
+# Own checks of the targets that sign-off doesn't judge, each figure in build/checks/NAME.txt
+# Every one runs even when another fails. They read the databases and build nothing.
+CHECKS = build/checks
+OWN_CHECKS = check-clock-tree check-clock-tree-fast check-slvt-share check-utilization
+.PHONY: check-own $(OWN_CHECKS)
+check-own:
+	$(MAKE) -k $(OWN_CHECKS)
+
+check-clock-tree:
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+		CHECK_FIGURES=$(CHECKS)/clock_tree.txt
+
+# The specification's targets are at the slow corner. The fast one is held to the same limits.
+check-clock-tree-fast:
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
+		CHECK_FIGURES=$(CHECKS)/clock_tree_fast.txt CLOCK_CHECK_CORNER=fast
+
+check-slvt-share:
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/slvt_share.tcl RUN_LOG_NAME_STEM=check_slvt_share \
+		CHECK_FIGURES=$(CHECKS)/slvt_share.txt
+
+check-utilization:
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
+		CHECK_FIGURES=$(CHECKS)/utilization.txt
 
 # Tests, as CI runs them with make -k test, so that every part runs and any failure fails the target
 TESTS = test-model test-signoff test-four-state test-early test-floorplan

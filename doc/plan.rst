@@ -490,6 +490,77 @@ Capture bus
 ``cap_in_valid`` two ``clk`` cycles earlier, whatever the state of either
 reset.
 
+Clocking
+========
+
+``clk`` (904 ps) and ``aclk`` (1,808 ps) enter at the north edge. ``aclk`` is
+divided from ``clk`` outside the block, so the two are synchronous and paths
+between them are timed with no synchronizers. Each clock has one tree from its
+port. ``aclk`` has only 170 registers, so buffers at its root bring its mean
+arrival up to that of ``clk``, because paths between the two see any
+difference as skew. The SRAM clock pins hang on leaves of the register tree,
+near each macro, so the SRAMs are clocked with the registers around them.
+
+The trees are held to 350 ps of insertion delay and 80 ps of skew at the slow
+corner, so that the eight instances of the row balance without tuning, and the
+port registers to 45 ps of their clock's mean arrival.
+
+Clock gates (``dpd_clock_gate``, an ICG cell with its test enable on
+``scan_en``) serve the registers that load only at an activation or at a delay
+line's write: the rows of both table copies, the sequencer's decode tables and
+the history line registers. The MAC and the product unit have no enables at
+all. Each of their stages loads on every clock and only the stages that carry
+a valid sample are used. The basis registers hold a sample's bases for six
+frames and load through an enable. On the tree of ``9cfe858``, where 91 gates
+also served these three units, the gated branches came out up to 90 ps apart,
+the skew was 132 ps and the insertion delay 503 ps, because the tree builder
+balances gated branches against each other only coarsely.
+
+A cycle leaves about 720 ps for logic and wires at the slow corner: 904 ps less
+27 ps of setup uncertainty, about 80 ps of scan-flop clock-to-output and 40 ps
+of setup, with the 5% derate on what remains. The split multiplies are sized
+for this. An 18 by 9 product alone takes 648 ps at the slow corner without
+wires, so each multiply stage holds one product and the next stage adds them.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle sized from the synthesized netlist with its
+scan flops. With A the standard-cell area, the five macros take 3 x 8.36 x 33.6
++ 2 x 16.72 x 84.0 = 3,651.8 um2, and the core must be (A + 3,651.8) / 0.54 for
+54% utilization. The die is the core plus 1.08 um on every side, its height a
+multiple of two rows (0.54 um) and its width 1.5 times the height. The
+figures of the current netlist stand in ``flow/floorplan.mk``.
+
+Data enters at the north and leaves at the south.
+
+* The two set-store banks stand upright side by side at the north-east, flush
+  with the top of the core, the west one mirrored so that their pins face each
+  other across a shared channel of 10.8 um. The banks are 84 um tall, and ASAP7
+  fins run one way only, so they can't be turned by 90 degrees. Their pins are
+  on M4, which the router reaches only with the banks upright.
+* The three history banks stand side by side in the middle band, under the
+  north band and centred on the block, each with a pin channel of 6.48 um on
+  its west side that opens to the south, onto the basis registers and the
+  product unit.
+* The MAC lanes and the output rounding fill the south, under the
+  ``m_axis`` pins at the south centre.
+* The sample input and the clock and reset pins sit at the north-west, the
+  AXI4-Lite pins at the north-east, ending at the set store, above the AXI
+  slave.
+* Each ``cap_in`` pin and its ``cap_out`` pin share one M4 track, 0.24 um
+  apart, in a band of 30.72 um down from the north edge of the core, so that
+  abutted instances connect straight. The capture registers sit at the two
+  ends of that band.
+* The eight scan chains have their input and output side by side under the
+  middle of eight equal columns of the south edge.
+
+Signals use M2 to M7. The power grid has M1 and M2 rails, M5 straps 0.12 um
+wide alternating VDD and VSS every 1.296 um, M6 straps in pairs every 5.4 um,
+M8 pairs between them and M9 straps every 10.8 um, which are the block's
+supply pins. The M5 straps are close together because the multiplies, which
+draw the most current per area, fill most of the core.
+
 Test
 ====
 

@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
 
 # SRAM clocks onto the register tree
-# Each SRAM clock pin joins the leaf net, among those its own clock net feeds through buffers, whose driver is
-# nearest. The SRAM is then clocked with the registers around it.
+# Each SRAM clock pin joins the leaf net, among those its own clock net feeds through buffers to flip-flops,
+# whose driver is nearest. Nets that feed clock gates lie early in the tree and are passed over. The SRAM is then clocked with the registers around it.
 foreach {iterm root} $::sram_clock_pins {
     set pending [list $root]
     set best ""
@@ -22,7 +22,7 @@ foreach {iterm root} $::sram_clock_pins {
             if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
                 set output [[[$load getInst] findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend pending $output }
-            } elseif {[$master isSequential]} {
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 set leaf 1
             }
         }

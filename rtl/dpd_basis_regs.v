@@ -1,12 +1,11 @@
 // Basis registers of the six samples in flight, one context per sample and one 36-bit complex
 // basis per slot ({im, re}, Q1.17 each). Every basis is written once per sample at its level
-// time, from the input sample, the product unit, a delay value or zero, through a clock gate of
-// its own. The input sample register beside the pins loads on every clock.
+// time, from the input sample, the product unit, a delay value or zero. The input sample register
+// beside the pins loads on every clock.
 module dpd_basis_regs #(
     parameter SLOTS = 8
 ) (
     input  wire                      clk,
-    input  wire                      scan_en,
 
     input  wire [31:0]               s_axis_tdata,
 
@@ -44,18 +43,12 @@ module dpd_basis_regs #(
 
         for (c = 0; c < 6; c = c + 1) begin : context_regs
             for (r = 0; r < SLOTS; r = r + 1) begin : slot_regs
-                wire gated_clk;
                 reg [35:0] value;
 
-                dpd_clock_gate u_gate (
-                    .clk         (clk),
-                    .enable      (write_context[c] & write_slot[r]),
-                    .scan_en     (scan_en),
-                    .gated_clk   (gated_clk)
-                );
-
-                always @(posedge gated_clk) begin
-                    value <= slot_data[r*36 +: 36];
+                always @(posedge clk) begin
+                    if (write_context[c] & write_slot[r]) begin
+                        value <= slot_data[r*36 +: 36];
+                    end
                 end
 
                 assign basis[(c*SLOTS+r)*36 +: 36] = value;

@@ -9,7 +9,6 @@ module dpd_coef_mac #(
 ) (
     input  wire                     clk,
     input  wire                     core_rst_n,
-    input  wire                     scan_en,
 
     input  wire                     start,
     input  wire [5:0]               start_context,
@@ -33,13 +32,21 @@ module dpd_coef_mac #(
     // (upper_a - upper_b) * 512 + (lower_a - lower_b), exact in 37 bits
     function automatic [36:0] combine_difference(input [26:0] upper_a, input [26:0] upper_b,
                                                  input [26:0] lower_a, input [26:0] lower_b);
-        combine_difference = {widen27(upper_a) - widen27(upper_b), 9'd0} + widen27(lower_a) - widen27(lower_b);
+        reg [27:0] upper;
+        begin
+            upper = {upper_a[26], upper_a} - {upper_b[26], upper_b};
+            combine_difference = {upper, 9'd0} + widen27(lower_a) - widen27(lower_b);
+        end
     endfunction
 
     // (upper_a + upper_b) * 512 + (lower_a + lower_b), exact in 37 bits
     function automatic [36:0] combine_sum(input [26:0] upper_a, input [26:0] upper_b,
                                           input [26:0] lower_a, input [26:0] lower_b);
-        combine_sum = {widen27(upper_a) + widen27(upper_b), 9'd0} + widen27(lower_a) + widen27(lower_b);
+        reg [27:0] upper;
+        begin
+            upper = {upper_a[26], upper_a} + {upper_b[26], upper_b};
+            combine_sum = {upper, 9'd0} + widen27(lower_a) + widen27(lower_b);
+        end
     endfunction
 
     function automatic [47:0] widen37(input [36:0] x);
@@ -104,22 +111,6 @@ module dpd_coef_mac #(
         end
     end
 
-    // Clock gates
-    wire [4:0] stage_enable = {sum_done, product_valid, partial_valid, |operand_step, start | (|operand_step[STEPS-2:0])};
-    wire [4:0] stage_clk;
-
-    genvar s;
-    generate
-        for (s = 0; s < 5; s = s + 1) begin : stage_gate
-            dpd_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (stage_enable[s]),
-                .scan_en     (scan_en),
-                .gated_clk   (stage_clk[s])
-            );
-        end
-    endgenerate
-
     // Bases of the sample's context, with the coefficients of its copy beside each
     reg [SLOTS*36-1:0] context_basis;
 
@@ -151,7 +142,7 @@ module dpd_coef_mac #(
         end
     end
 
-    always @(posedge stage_clk[0]) begin
+    always @(posedge clk) begin
         staging <= staging_next;
     end
 
@@ -181,7 +172,7 @@ module dpd_coef_mac #(
             reg signed [26:0] partial_ri_lower;
             reg signed [26:0] partial_ir_lower;
 
-            always @(posedge stage_clk[1]) begin
+            always @(posedge clk) begin
                 partial_rr_upper <= basis_re * coef_re_upper;
                 partial_ii_upper <= basis_im * coef_im_upper;
                 partial_ri_upper <= basis_re * coef_im_upper;
@@ -196,7 +187,7 @@ module dpd_coef_mac #(
             reg [36:0] product_re;
             reg [36:0] product_im;
 
-            always @(posedge stage_clk[2]) begin
+            always @(posedge clk) begin
                 product_re <= combine_difference(partial_rr_upper, partial_ii_upper, partial_rr_lower, partial_ii_lower);
                 product_im <= combine_sum(partial_ri_upper, partial_ir_upper, partial_ri_lower, partial_ir_lower);
             end
@@ -213,14 +204,16 @@ module dpd_coef_mac #(
     wire [47:0] base_re = product_first ? 48'd0 : accumulator_re;
     wire [47:0] base_im = product_first ? 48'd0 : accumulator_im;
 
-    always @(posedge stage_clk[3]) begin
+    always @(posedge clk) begin
         accumulator_re <= base_re + widen37(lane_product_re[36:0]) + widen37(lane_product_re[73:37]);
         accumulator_im <= base_im + widen37(lane_product_im[36:0]) + widen37(lane_product_im[73:37]);
     end
 
     // Output register
-    always @(posedge stage_clk[4]) begin
-        m_axis_tdata <= {round_output(accumulator_im), round_output(accumulator_re)};
+    always @(posedge clk) begin
+        if (sum_done) begin
+            m_axis_tdata <= {round_output(accumulator_im), round_output(accumulator_re)};
+        end
     end
 
 endmodule

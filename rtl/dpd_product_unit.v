@@ -7,10 +7,7 @@ module dpd_product_unit #(
     parameter SLOTS = 8
 ) (
     input  wire                     clk,
-    input  wire                     core_rst_n,
-    input  wire                     scan_en,
 
-    input  wire                     issue,
     input  wire [5:0]               issue_context,
     input  wire [SLOTS-1:0]         select_a,
     input  wire [SLOTS-1:0]         select_b,
@@ -27,13 +24,21 @@ module dpd_product_unit #(
     // (upper_a - upper_b) * 512 + (lower_a - lower_b), exact in 37 bits
     function automatic [36:0] combine_difference(input [26:0] upper_a, input [26:0] upper_b,
                                                  input [26:0] lower_a, input [26:0] lower_b);
-        combine_difference = {widen27(upper_a) - widen27(upper_b), 9'd0} + widen27(lower_a) - widen27(lower_b);
+        reg [27:0] upper;
+        begin
+            upper = {upper_a[26], upper_a} - {upper_b[26], upper_b};
+            combine_difference = {upper, 9'd0} + widen27(lower_a) - widen27(lower_b);
+        end
     endfunction
 
     // (upper_a + upper_b) * 512 + (lower_a + lower_b), exact in 37 bits
     function automatic [36:0] combine_sum(input [26:0] upper_a, input [26:0] upper_b,
                                           input [26:0] lower_a, input [26:0] lower_b);
-        combine_sum = {widen27(upper_a) + widen27(upper_b), 9'd0} + widen27(lower_a) + widen27(lower_b);
+        reg [27:0] upper;
+        begin
+            upper = {upper_a[26], upper_a} + {upper_b[26], upper_b};
+            combine_sum = {upper, 9'd0} + widen27(lower_a) + widen27(lower_b);
+        end
     endfunction
 
     // Round half to even to Q1.17 and saturate
@@ -52,32 +57,6 @@ module dpd_product_unit #(
             end
         end
     endfunction
-
-    // Stage valid bits drive the clock gates
-    reg [4:0] stage_valid;
-
-    always @(posedge clk) begin
-        if (!core_rst_n) begin
-            stage_valid <= 5'd0;
-        end else begin
-            stage_valid <= {stage_valid[3:0], issue};
-        end
-    end
-
-    wire [5:0] stage_enable = {stage_valid, issue};
-    wire [5:0] stage_clk;
-
-    genvar s;
-    generate
-        for (s = 0; s < 6; s = s + 1) begin : stage_gate
-            dpd_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (stage_enable[s]),
-                .scan_en     (scan_en),
-                .gated_clk   (stage_clk[s])
-            );
-        end
-    endgenerate
 
     // Operand select, context first and then slot
     reg [SLOTS*36-1:0] context_basis;
@@ -108,7 +87,7 @@ module dpd_product_unit #(
     reg [35:0] operand_b;
     reg [35:0] operand_c;
 
-    always @(posedge stage_clk[0]) begin
+    always @(posedge clk) begin
         operand_a <= next_a;
         operand_b <= next_b;
         operand_c <= next_c;
@@ -132,7 +111,7 @@ module dpd_product_unit #(
     reg signed [26:0] first_ir_lower;
     reg [35:0] first_conj;
 
-    always @(posedge stage_clk[1]) begin
+    always @(posedge clk) begin
         first_rr_upper <= a_re * b_re_upper;
         first_ii_upper <= a_im * b_im_upper;
         first_ri_upper <= a_re * b_im_upper;
@@ -149,7 +128,7 @@ module dpd_product_unit #(
     reg [36:0] first_im;
     reg [35:0] sum_conj;
 
-    always @(posedge stage_clk[2]) begin
+    always @(posedge clk) begin
         first_re <= combine_difference(first_rr_upper, first_ii_upper, first_rr_lower, first_ii_lower);
         first_im <= combine_sum(first_ri_upper, first_ir_upper, first_ri_lower, first_ir_lower);
         sum_conj <= first_conj;
@@ -159,7 +138,7 @@ module dpd_product_unit #(
     reg [35:0] partial;
     reg [35:0] partial_conj;
 
-    always @(posedge stage_clk[3]) begin
+    always @(posedge clk) begin
         partial <= {round_basis(first_im), round_basis(first_re)};
         partial_conj <= sum_conj;
     end
@@ -181,7 +160,7 @@ module dpd_product_unit #(
     reg signed [26:0] second_ir_lower;
     reg signed [26:0] second_ri_lower;
 
-    always @(posedge stage_clk[4]) begin
+    always @(posedge clk) begin
         second_rr_upper <= p_re * c_re_upper;
         second_ii_upper <= p_im * c_im_upper;
         second_ir_upper <= p_im * c_re_upper;
@@ -196,7 +175,7 @@ module dpd_product_unit #(
     reg [36:0] second_re;
     reg [36:0] second_im;
 
-    always @(posedge stage_clk[5]) begin
+    always @(posedge clk) begin
         second_re <= combine_sum(second_rr_upper, second_ii_upper, second_rr_lower, second_ii_lower);
         second_im <= combine_difference(second_ir_upper, second_ri_upper, second_ir_lower, second_ri_lower);
     end

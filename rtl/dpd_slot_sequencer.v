@@ -27,7 +27,6 @@ module dpd_slot_sequencer #(
     output reg  [SLOTS-2:0]         write_delay,
     output reg  [SLOTS-2:0]         delay_keep,
 
-    output reg                      issue,
     output reg  [5:0]               issue_context,
     output reg  [SLOTS-1:0]         issue_a,
     output reg  [SLOTS-1:0]         issue_b,
@@ -461,11 +460,9 @@ module dpd_slot_sequencer #(
     reg  [5:0]       phase_context;
     reg  [2:0]       phase;
     reg              phase_copy;
-    reg              phase_valid;
     reg  [SLOTS-1:0] phase_a;
     reg  [SLOTS-1:0] phase_b;
     reg  [SLOTS-1:0] phase_c;
-    reg              phase_found;
     reg  [14:0]      phase_fields;
     reg  [2:0]       phase_entry;
 
@@ -478,8 +475,6 @@ module dpd_slot_sequencer #(
                       | (frames_back(frame, 3) & {6{position[4]}});
         phase = {position[4], position[2] | position[3], position[1] | position[3]};
         phase_copy = |(phase_context & context_copy);
-        phase_valid = |(phase_context & context_valid);
-        phase_found = 1'b0;
         phase_a = {SLOTS{1'b0}};
         phase_b = {SLOTS{1'b0}};
         phase_c = {SLOTS{1'b0}};
@@ -487,19 +482,10 @@ module dpd_slot_sequencer #(
             phase_fields = phase_copy ? copy1_index[s*15 +: 15] : copy0_index[s*15 +: 15];
             phase_entry = phase_copy ? decode1[(s-1)*FIELDS +: 3] : decode0[(s-1)*FIELDS +: 3];
             if (phase_fields[4:0] != 5'd0 && phase_entry == phase) begin
-                phase_found = 1'b1;
                 phase_a = phase_a | slot_select(phase_fields[14:10]);
                 phase_b = phase_b | slot_select(phase_fields[9:5]);
                 phase_c = phase_c | slot_select(phase_fields[4:0]);
             end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!core_rst_n) begin
-            issue <= 1'b0;
-        end else begin
-            issue <= phase_valid & phase_found;
         end
     end
 

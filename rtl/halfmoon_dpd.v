@@ -180,7 +180,6 @@ module halfmoon_dpd #(
     wire [SLOTS-2:0]         write_product;
     wire [SLOTS-2:0]         write_delay;
     wire [SLOTS-2:0]         delay_keep;
-    wire                     issue;
     wire [5:0]               issue_context;
     wire [SLOTS-1:0]         issue_a;
     wire [SLOTS-1:0]         issue_b;
@@ -220,7 +219,6 @@ module halfmoon_dpd #(
         .write_product      (write_product),
         .write_delay        (write_delay),
         .delay_keep         (delay_keep),
-        .issue              (issue),
         .issue_context      (issue_context),
         .issue_a            (issue_a),
         .issue_b            (issue_b),
@@ -242,7 +240,6 @@ module halfmoon_dpd #(
         .SLOTS (SLOTS)
     ) u_basis (
         .clk            (clk),
-        .scan_en        (scan_en),
         .s_axis_tdata   (s_axis_tdata),
         .write_context  (write_context),
         .write_slot     (write_slot),
@@ -257,9 +254,6 @@ module halfmoon_dpd #(
         .SLOTS (SLOTS)
     ) u_product (
         .clk           (clk),
-        .core_rst_n    (core_rst_n),
-        .scan_en       (scan_en),
-        .issue         (issue),
         .issue_context (issue_context),
         .select_a      (issue_a),
         .select_b      (issue_b),
@@ -292,7 +286,6 @@ module halfmoon_dpd #(
     ) u_mac (
         .clk           (clk),
         .core_rst_n    (core_rst_n),
-        .scan_en       (scan_en),
         .start         (mac_start),
         .start_context (mac_context),
         .start_copy    (mac_copy),

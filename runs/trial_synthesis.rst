@@ -30,10 +30,16 @@ cells at ``SLOTS`` = 8.
      - 71,411
      - 9,198.8
      - MAC 24,081, product unit 23,381, delay history 7,747, sequencer 6,003
+   * - every 18 by 9 product registered, no Booth encoding, no generic ABC
+       pass (``9cfe858``)
+     - 8
+     - 100,885
+     - 11,989.8
+     - MAC 41,732, product unit 35,131, delay history 7,804, sequencer 6,185
 
 The logs of the first two netlists were on a build machine that was
 replaced, so only the figures above, which were read from them at the time,
-are left. The third is ``make synth`` at commit ``b5b9252``.
+are left. The last two are ``make synth`` at the commits named.
 
 ``SLOTS`` = 12 was over the synthesis ceiling of 150,000 cells (1.5 times the
 specification's 100,000), and 8 is the least value allowed, so ``SLOTS`` is 8.
@@ -51,6 +57,12 @@ multicycle exceptions, and cost two clocks of latency (39 of the 44 allowed).
 
 The old netlist's worst path at synthesis was 375 ps over, from the context
 select through a 19-bit pre-add into the lane operands. That path is gone.
-The product unit is now as large as the MAC, and 71,411 cells remain 43%
-above the plan's 50,000. A further cut would need the product unit shared in
-time as well, which its fixed seven-stage depth does not allow.
+
+The time-shared netlist then missed placement by 277 ps in its multiplies,
+because the mapping left ripple adders in them (see the placement record of
+``b5b9252``). Registering each product and mapping without Booth encoding and
+without the generic ABC pass brought the multiplies within the clock, at the
+cost of 29,500 cells and 2,800 um2. The 100,885 cells are twice the plan's
+50,000 and within the synthesis ceiling of 150,000. The product unit already
+serves all four product phases of every sample, and the MAC lanes are busy
+four cycles in six, so neither can be shared further at this rate.
