@@ -9,11 +9,11 @@ FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/floorplan
 # must be (A + 3,651.8) / 0.54. The core is the die less a 1.08 um margin on
 # each side, which lies outside the rows. The die height is the smallest
 # multiple of 0.54 um (two rows) that gives that core, and the die width is
-# 1.5 times the height, a whole number of sites. Synthesis at SLOTS = 8 with
-# the time-shared MAC gives A = 9,198.8 um2 and a core of at least
-# 23,797 um2, so the die is 191.97 x 127.98 um and the core 189.81 x 125.82
-# um, at 53.8%.
-export OUTLINE_HEIGHT := 127.98
+# 1.5 times the height, a whole number of sites. Synthesis at SLOTS = 8, with
+# every 18 by 9 product registered, gives A = 11,989.8 um2 and a core of at
+# least 28,966 um2, so the die is 211.41 x 140.94 um and the core 209.25 x
+# 138.78 um, at 53.9%.
+export OUTLINE_HEIGHT := 140.94
 export OUTLINE_MARGIN := 1.08
 export CORE_UTILIZATION_TARGET := 54
 
