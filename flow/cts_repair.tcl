@@ -41,6 +41,15 @@ foreach {iterm root} $::sram_clock_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Root buffer of clk
+# The port's driving cell would otherwise drive the wire from the north edge to the tree's first buffer, which
+# costs about 60 ps of insertion delay. A strong buffer at the pin takes that wire.
+set clk_root [[$block findBTerm clk] getNet]
+lassign [[lindex [$clk_root getBTerms] 0] getFirstPinLocation] found port_x port_y
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$clk_root getName] -buffer_name clk_root_buffer \
+    -net_name clk_root -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+estimate_parasitics -placement
+
 # aclk root padding
 # aclk has few registers, so its tree is far shorter than the one of clk. Buffers at its root bring its mean
 # arrival up to that of clk, because the two clocks time paths against each other.
