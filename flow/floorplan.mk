@@ -10,10 +10,10 @@ FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/floorplan
 # each side, which lies outside the rows. The die height is the smallest
 # multiple of 0.54 um (two rows) that gives that core, and the die width is
 # 1.5 times the height, a whole number of sites. Synthesis at SLOTS = 8, with
-# every 18 by 9 product registered, gives A = 11,989.8 um2 and a core of at
-# least 28,966 um2, so the die is 211.41 x 140.94 um and the core 209.25 x
-# 138.78 um, at 53.9%.
-export OUTLINE_HEIGHT := 140.94
+# clock gates only on the table and history line registers, gives
+# A = 12,645.1 um2 and a core of at least 30,179 um2, so the die is
+# 216.27 x 144.18 um and the core 214.11 x 142.02 um, at 53.6%.
+export OUTLINE_HEIGHT := 144.18
 export OUTLINE_MARGIN := 1.08
 export CORE_UTILIZATION_TARGET := 54
 
