@@ -35,10 +35,12 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan
+# The macro and grid scripts are named by settings, so the stamp reads them already. The pin and strap scripts
+# are sourced from those.
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
-	@$(STAMP) floorplan $@ $< $(wildcard flow/floorplan/*.tcl) 'DONT_USE_CELLS=$(DONT_USE)'
+	@$(STAMP) floorplan $@ $< flow/floorplan/pins.tcl flow/floorplan/straps.tcl 'DONT_USE_CELLS=$(DONT_USE)'
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-floorplan

@@ -177,6 +177,11 @@ run_check macro_legality {
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend problems "[$inst getName] leaves the core"
         }
+        # Fins and gates run one way only, so an SRAM may be mirrored or turned
+        # by 180 degrees but never by 90.
+        if {[$inst getOrient] ni {R0 R180 MX MY}} {
+            lappend problems "[$inst getName] is turned to [$inst getOrient]"
+        }
         if {[$box xMin] % $grid || [$box yMin] % $grid} {
             lappend problems "[$inst getName] is off the manufacturing grid"
         }
@@ -187,7 +192,7 @@ run_check macro_legality {
         }
     }
     report macro_legality [expr {[llength $problems] == 0}] \
-        [expr {[llength $problems] ? [join $problems "; "] : "fixed, inside the core, on the grid, no overlap"}]
+        [expr {[llength $problems] ? [join $problems "; "] : "fixed, upright or mirrored, inside the core, on the grid, no overlap"}]
 }
 
 # The set-store banks stand side by side at the north-east, flush with the
