@@ -9,10 +9,13 @@ DAC interface. The capture bus enters each copy at its west edge and leaves at
 its east edge on the same tracks, so abutted copies connect with no routing
 between them. Ports and registers are specified in the interface document.
 
-At the time of writing the flow has been run through synthesis only. Every
-layout figure below is a planned value from the floorplan scripts or a target
-from the specification's limits, and none is a measured result. The LEF of
-the routed block is the authority on sizes and pin positions once it exists.
+At the time of writing the block has not been routed. The runs recorded in
+``runs/`` reach placement and clock tree synthesis on the netlist of
+``9cfe858``, before the clock gates were taken out of the MAC, the product
+unit and the basis registers. Every layout figure below is therefore a
+planned value from the floorplan scripts or a target from the specification's
+limits, unless it names the run record that measured it. The LEF of the
+routed block is the authority on sizes and pin positions once it exists.
 
 Outline and pins
 ================
@@ -25,8 +28,8 @@ Outline and pins
      - Value
      - Status
    * - Die, width by height
-     - 225.99 by 150.66 um
-     - planned, fixed at RTL freeze
+     - 216.27 by 144.18 um
+     - planned, until a routed run confirms it
    * - Aspect ratio
      - 3:2
      - specification
@@ -34,21 +37,24 @@ Outline and pins
      - 1.08 um
      - planned
    * - Utilization of the core
-     - 54% (53.9% from the first synthesis)
+     - 54% (53.6% from the synthesis of ``715524e``)
      - target
    * - Row of eight, abutted
-     - 1807.92 by 150.66 um
+     - 1730.16 by 144.18 um
      - planned
    * - Signal layers
-     - M1 to M7
-     - specification
+     - M2 to M7 (the specification allows M1 to M7)
+     - planned
    * - Power layers
      - M8 and M9, supply pins on M9
      - specification
 
-The outline is sized from the first synthesis at ``SLOTS`` = 8. Its standard
-cells with scan flops take 14,262.6 um2 and its five SRAMs 3,651.8 um2, so a
-core of 33,174 um2 holds them at 54%. Each pin is a 0.2 um stub at the die
+The outline is derived in ``flow/floorplan.mk`` from the synthesis of
+``715524e`` at ``SLOTS`` = 8, with clock gates only on the table and history
+line registers. Its standard cells with scan flops take 12,645.1 um2 and its
+five SRAMs 3,651.8 um2, so the core must be at least 30,179 um2 for 54%. The
+die height is rounded up to a multiple of two rows (0.54 um), which gives a
+core of 214.11 by 142.02 um at 53.6%. Each pin is a 0.2 um stub at the die
 edge. North and south pins are on M5, on every fourth track clear of the M5
 power straps. West and east pins are on M4.
 
@@ -64,8 +70,8 @@ power straps. West and east pins are on M4.
      - west
      - M4
      - 129 pins on every fifth M4 track (0.24 um), ``cap_in_valid`` on top
-       about 6 um below the core's north edge (y near 143.6 um) and
-       ``cap_in_data[0]`` lowest (y near 112.9 um)
+       about 6 um below the core's north edge (y near 137.1 um) and
+       ``cap_in_data[0]`` lowest (y near 106.4 um)
    * - ``cap_out_data``, ``cap_out_valid``
      - east
      - M4
@@ -131,9 +137,11 @@ The two clocks are synchronous, and paths between them are timed as ordinary
 paths with no synchronizer, so the chip must deliver ``aclk`` in phase with
 ``clk`` at every copy's pins. The block's own trees are held to an insertion
 delay of at most 350 ps on both clocks and a skew of at most 80 ps. These are
-targets, and the insertion delays have not been measured yet. The ``aclk``
-tree has few sinks, so its root is padded until its mean arrival is within
-10 ps of that of ``clk``. Sign-off also wants every port register's clock
+targets, and nothing has been measured on the current netlist. The trees of
+``9cfe858``, with 91 clock gates, read 503 ps of insertion and 132 ps of skew
+on ``clk`` with estimated parasitics (the clock tree record in ``runs/``).
+The ``aclk`` tree has few sinks, so its root is padded until its mean arrival
+is within 10 ps of that of ``clk``. Sign-off also wants every port register's clock
 arrival within 45 ps (5% of the period) of the mean.
 
 Because every copy is the same layout, all copies bring the same insertion
@@ -318,7 +326,7 @@ Two limits of the kit carry through. Both SRAMs have only a typical timing
 view, so every path through them carries a 10% derate at every corner and its
 figures are estimates. The register-file macro has no layout in the kit, so
 its cell in the GDS is empty and the chip's GDS merge must allow that. The
-SDC files read a helper of the installed sign-off tool for the mean clock
+SDC files read a script of the installed sign-off tool for the mean clock
 arrival, so they must be read where that tool is installed.
 
 Abutment check

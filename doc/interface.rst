@@ -422,7 +422,9 @@ and Ha are the corresponding ``aclk`` edges.
    * - ``s_axi_awready``, ``s_axi_arready``
      - an address can still be taken at the first ``aclk`` edge at or after
        L + 2, and none after it
-     - high again from H + 4 or H + 5, whichever is an ``aclk`` edge
+     - high again from H + 4 or H + 5, whichever is an ``aclk`` edge. After
+       a reset sampled low at one edge only, H + 6 when H is an ``aclk``
+       edge.
    * - ``s_axi_wready``
      - may take one data beat
      - as usual
@@ -444,8 +446,8 @@ and Ha are the corresponding ``aclk`` edges.
 The core reset also clears the frame counter, the history and both table
 copies. An activation in progress is abandoned. It is answered ``SLVERR``,
 it never takes effect later, and the active bank is 0 after the reset, as it
-is after power-up. A set-store write cut by the reset is either carried out in
-full or not at all.
+is after power-up. A set-store write cut by the reset either writes its word
+or changes nothing.
 
 .. list-table:: AXI reset (``aresetn``) alone
    :header-rows: 1
@@ -470,16 +472,19 @@ full or not at all.
      - 0
    * - ``STATUS``
      - ``REFUSED`` and ``CORE_RESET`` become 0, ``BANK`` and ``ACTIVE_SET``
-       kept
-     - as during
+       kept unless an activation that reached the core switches them
+     - ``CORE_RESET`` becomes 1 again if the notice of a core reset was
+       still pending when ``aresetn`` ended
 
 An ``ACTIVATE`` write whose handshakes both completed before La has reached
-the core and completes, with its switch and its ``STATUS`` update, but its
-response is discarded. One handshaken at La or later is discarded. A
-set-store write that has reached the core is carried out on its whole row or
-not at all, and which is free. After the reset the slave takes no address
-until the core is idle, so no completion from before the reset can answer a
-later request. Software learns the outcome from ``STATUS``.
+the core and completes, with its switch of the bank roles and its ``BANK``
+and ``ACTIVE_SET`` update, but its response is discarded and a refusal does
+not set ``REFUSED``. One handshaken at La or later is discarded. A set-store
+write that has reached the core either writes its word or changes nothing,
+and which is free. After the reset the slave holds ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` low until the core has no operation
+outstanding, so no completion from before the reset can answer a later
+request. Software learns the outcome from ``STATUS``.
 
 At power-up both resets must be low for at least two edges of their own
 clocks with both clocks running. They may be released in either order. Once
@@ -502,10 +507,13 @@ Requests that meet
        side
      - the read may return ``CORE_RESET`` 0 or 1, and the bit stays set for
        the next read
-   * - Write and read of one set-store word handshaken at the same edge
-     - the write goes first and the read returns the new word
+   * - Set-store write and read handshaken at the same edge
+     - the write goes first, so a read of the same word returns the new word
    * - AW and AR at the same edge
-     - both are taken, and the two cases above decide any conflict
+     - both are taken, and the cases above decide any conflict
+   * - Two writes to different words of one row
+     - each is a read-modify-write that starts after the previous one has
+       been written back, so both words change
    * - Set-store read while an activation with ``SWAP`` = 1 runs
      - a read handshaken before W reads the old idle bank. A read handshaken
        after W waits until the activation ends and reads the idle bank as it
@@ -524,8 +532,8 @@ Requests that meet
      - see the core reset table: no new address, ``SLVERR`` for an accepted
        transfer that needs the core
    * - Transfer in the first cycle after ``rst_n`` ends
-     - waits for ``s_axi_awready`` or ``s_axi_arready`` (at H + 4 or H + 5)
-       and then completes as usual
+     - waits for ``s_axi_awready`` or ``s_axi_arready`` (see the core reset
+       table) and then completes as usual
    * - Sample in the first cycle after ``rst_n`` ends
      - accepted at H + 2, as sample 0 with history index 0
    * - Transfer in the first cycle after ``aresetn`` ends
@@ -533,6 +541,8 @@ Requests that meet
        operation from before the reset, and then completes as usual
    * - Activation during ``aresetn``
      - completes if it reached the core before La, as above
+   * - ``aresetn`` while the notice of a core reset is pending
+     - ``CORE_RESET`` reads 1 after ``aresetn``
    * - ``rst_n`` during an activation
      - abandoned, ``SLVERR``, bank 0 and set 0
    * - Activation before the first sample after ``rst_n``

@@ -431,7 +431,7 @@ window, and only aligned 32-bit accesses are defined.
      - ``ACTIVATE``
      - RW
      - bits 3:0 ``SET``, bit 8 ``SWAP``. A write starts an activation. A read
-       returns the last value written.
+       returns the last value written since ``aresetn``, which clears it.
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -449,7 +449,9 @@ address that the table does not name returns zero with ``SLVERR``, and a write
 to one is ignored with ``SLVERR``. Address bits 1:0 are ignored.
 
 The core reset sets the active bank and the active set to 0. Either reset
-clears the refused flag. The contents of both banks survive both resets.
+clears the refused flag. ``aresetn`` also clears ``ACTIVATE`` and ``STATUS``
+bit 9, which is set again at once if a core reset is still waiting to be
+reported. The contents of both banks survive both resets.
 
 Resets
 ======
@@ -508,9 +510,9 @@ port registers to 45 ps of their clock's mean arrival.
 Clock gates (``dpd_clock_gate``, an ICG cell with its test enable on
 ``scan_en``) serve the registers that load only at an activation or at a delay
 line's write: the rows of both table copies, the sequencer's decode tables and
-the history line registers. The MAC and the product unit have no enables at
-all. Each of their stages loads on every clock and only the stages that carry
-a valid sample are used. The basis registers hold a sample's bases for six
+the history line registers. The stages of the MAC and the product unit load on
+every clock, and only the stages that carry a valid sample are used. Only the
+MAC's output register has an enable. The basis registers hold a sample's bases for six
 frames and load through an enable. On the tree of ``9cfe858``, where 91 gates
 also served these three units, the gated branches came out up to 90 ps apart,
 the skew was 132 ps and the insertion delay 503 ps, because the tree builder

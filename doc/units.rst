@@ -21,22 +21,24 @@ file in ``rtl/``.
        tags
    * - ``dpd_basis_regs``
      - ``clk``
-     - six sample contexts of ``SLOTS`` bases
+     - input sample register, six sample contexts of ``SLOTS`` bases loaded
+       through enables
    * - ``dpd_product_unit``
      - ``clk``
      - operand select, two complex multiplies with rounding and saturation,
-       seven stages
+       seven stages that load on every clock
    * - ``dpd_delay_history``
      - ``clk``
      - three banks of four lines, prefetch registers, fill masking
    * - ``dpd_coef_mac``
      - ``clk``
-     - staging register, two time-shared complex multiply lanes, exact
-       accumulator, output rounding
+     - staging register, two time-shared complex multiply lanes and exact
+       accumulator, all loading on every clock, and output rounding into an
+       output register with an enable
    * - ``dpd_set_store``
      - ``clk``
-     - two banks, read-modify-write AXI access to the idle bank, loader and checker,
-       two table copies
+     - two banks, read-modify-write AXI access to the idle bank, loader and
+       checker, two table copies
    * - ``dpd_axil_slave``
      - ``aclk``
      - AXI4-Lite slave and the ``INFO``, ``ACTIVATE`` and ``STATUS`` registers
@@ -50,8 +52,10 @@ file in ``rtl/``.
      - ``clk``
      - wrapper of ``fakeram_256x128``
    * - ``dpd_clock_gate``
-     - either
-     - wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
+     - ``clk``
+     - wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``, for the
+       table-copy rows, the sequencer's decode tables and the history line
+       registers only
 
 Reset registers
 ===============
@@ -129,3 +133,11 @@ from ``aclk`` is stable for two ``clk`` cycles. A signal from ``clk`` to
 therefore toggles or held levels, never one-cycle pulses. The core reset flag
 is set by the core while ``core_rst_n`` is low and cleared by the AXI side
 once it has acted on it.
+
+A set-store word write reads its row, merges the word under its strobes and
+writes the row back, and the store toggles its acknowledge at the row write,
+so the write response follows the SRAM write. Nothing is held between two
+accesses. ``axi_in_reset`` tells the store that the AXI side is in reset, so
+that it drops requests and reports no refusal. ``store_busy`` is high while
+an activation or a set-store access is under way, and after ``aresetn`` the
+AXI side keeps its READY outputs low until it has seen ``store_busy`` low.
