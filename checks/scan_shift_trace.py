@@ -9,6 +9,7 @@ LATCH = re.compile(r"^D[HL]Lx")
 REGISTER = re.compile(r"^(DFF|SDF|D[HL]Lx)")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+AND2 = re.compile(r"^AND2x")
 
 
 def fail(message):
@@ -84,8 +85,25 @@ class Nets:
         return name
 
 
-def trace(index, instances, nets, loads):
-    """Follow scan_in[index] through buffers, inverters, scan flops and lockup latches to scan_out[index]."""
+def enable_nets(instances, nets, loads):
+    """Nets that carry scan_en, through buffers."""
+    found = set()
+    frontier = [nets.find("scan_en")]
+    while frontier:
+        net = frontier.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for name, pin in loads.get(net, ()):
+            cell, connections = instances[name]
+            if pin == "A" and BUFFER.match(cell) and "Y" in connections:
+                frontier.append(nets.find(connections["Y"]))
+    return found
+
+
+def trace(index, instances, nets, loads, enables):
+    """Follow scan_in[index] through buffers, inverters, scan flops, lockup latches and the gate that scan_en
+    holds open at the chain output, to scan_out[index]."""
     start = nets.find(f"scan_in[{index}]")
     end = nets.find(f"scan_out[{index}]")
     flops = []
@@ -108,6 +126,10 @@ def trace(index, instances, nets, loads):
                     frontier.append((nets.find(connections["Y"]), current_parity))
                 elif pin == "A" and INVERTER.match(cell) and "Y" in connections:
                     frontier.append((nets.find(connections["Y"]), current_parity ^ 1))
+                elif pin in ("A", "B") and AND2.match(cell) and "Y" in connections:
+                    other = connections.get("B" if pin == "A" else "A")
+                    if other is not None and nets.find(other) in enables:
+                        frontier.append((nets.find(connections["Y"]), current_parity))
                 elif pin == "SI" and SCAN_FLOP.match(cell):
                     targets.append(("flop", name, current_parity))
                 elif pin == "D" and LATCH.match(cell):
@@ -181,8 +203,9 @@ def main():
     # Every chain, traced and compared with the report
     plusargs = []
     in_chains = set()
+    enables = enable_nets(instances, nets, loads)
     for index in range(options.chains):
-        flops, lockups, parity = trace(index, instances, nets, loads)
+        flops, lockups, parity = trace(index, instances, nets, loads, enables)
         expected = report[index]
         if len(flops) != expected["length"] or len(flops) != len(expected["flops"]):
             fail(f"chain {index} has {len(flops)} flops in the netlist, the report says {expected['length']}")
