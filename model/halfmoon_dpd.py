@@ -230,8 +230,11 @@ class Halfmoon:
         self.reset_seen = True
 
     # An activation that reached the core is never cancelled, so it counts as done before this.
-    def axi_reset(self):
+    # A core reset whose notice the AXI side has not taken yet sets CORE_RESET again.
+    def axi_reset(self, notice_pending=False):
+        self.activate_value = 0
         self.refused = False
+        self.reset_seen = notice_pending
 
     def idle_bank(self):
         return 1 - self.active_bank

@@ -889,6 +889,15 @@ package halfmoon_dpd_tb_model;
         refused_known = 0;
     endfunction
 
+    // aresetn clears ACTIVATE, REFUSED and CORE_RESET, and a core reset notice still pending sets
+    // CORE_RESET again
+    static function void after_axi_reset(bit notice_pending, bit notice_known);
+      activate_value = 0;
+      refused = 0;
+      reset_seen = notice_pending;
+      reset_seen_known = notice_known;
+    endfunction
+
     // A response that the slave raised after it could have seen the reset flag
     // must be SLVERR; one raised before the reset reached it may be either.
     static function int reset_answer(string what, longint accepted_at, longint seen_at, int resp, longint low_edge);
@@ -1412,6 +1421,18 @@ module halfmoon_dpd_tb;
   logic [1:0] last_bresp = 0;
   logic [33:0] last_r = 0;
 
+  // The core's reset flag stays up until the AXI side clears it, which it does within a few
+  // edges of rst_n ending unless aresetn holds it off. A reset that ended just before aresetn
+  // may go either way.
+  function automatic void axi_reset_ended();
+    if (core_in_reset || core_high_edge >= axi_low_edge)
+      bench::after_axi_reset(1, 1);
+    else if (core_high_edge > axi_low_edge - 6)
+      bench::after_axi_reset(0, 0);
+    else
+      bench::after_axi_reset(0, 1);
+  endfunction
+
   task automatic present_next();
     int id;
     if (wr_current < 0 && wr_next < bench::wr_posted) begin
@@ -1454,6 +1475,7 @@ module halfmoon_dpd_tb;
       axi_in_reset = 0;
       axi_high_edge = now;
       ready_after_axi_reset = -1;
+      axi_reset_ended();
     end
     if (!axi_in_reset && ready_after_axi_reset < 0 && (s_axi_awready || s_axi_wready || s_axi_arready))
       ready_after_axi_reset = now;
@@ -2239,7 +2261,6 @@ module halfmoon_dpd_tb;
     axi_release = 1;
     while (!aresetn)
       @(posedge aclk);
-    bench::refused = 0;
     wait_axi();
     read_check(bench::store_address(12, 0, 3), OKAY, 32'h5a5a_0003);
     read_check(bench::store_address(12, 0, 0), OKAY, 32'h5a5a_0000);
@@ -2269,7 +2290,6 @@ module halfmoon_dpd_tb;
     axi_release = 1;
     while (!aresetn)
       @(posedge aclk);
-    bench::refused = 0;
     if (bench::write_open(activation_id))
       bench::fail("the activation is still outstanding after aresetn");
     wait_axi();
@@ -2298,7 +2318,103 @@ module halfmoon_dpd_tb;
     check_idle_set(5);
     check_status();
     wait_samples(60);
+
+    // aresetn clears ACTIVATE
+    if (bench::activate_value == 0)
+      bench::fail("bench error: ACTIVATE holds zero before aresetn");
+    read_check(ACTIVATE, OKAY, bench::activate_value);
+    axi_reset_pulse();
+    read_check(ACTIVATE, OKAY, bench::activate_value);
+
+    // READY after rst_n, long and one edge, ending on and off an aclk edge
+    core_reset_ready(6, 1);
+    wait_samples(10);
+    core_reset_ready(7, 0);
+    wait_samples(10);
+    core_reset_ready(1, 0);
+    wait_samples(10);
+    core_reset_ready(1, 1);
+
+    // aresetn after the core reset notice was taken; STATUS is not read in between
+    aclk_cycles(8);
+    axi_reset_pulse();
+    check_status_known();
+
+    // A one-edge rst_n inside aresetn keeps its notice pending, so CORE_RESET is set after it
+    // and cleared by the first read.
+    wait_axi();
+    @(posedge aclk);
+    aresetn <= 0;
+    aclk_cycles(2);
+    @(posedge clk);
+    rst_n <= 0;
+    clk_cycles(1);
+    rst_n <= 1;
+    bench::after_core_reset(0);
+    aclk_cycles(3);
+    aresetn <= 1;
+    while (axi_in_reset)
+      @(posedge aclk);
+    $display("one-edge rst_n at cycle %0d inside aresetn from cycle %0d to %0d", core_low_edge, axi_low_edge, axi_high_edge);
+    check_status_known();
+    check_status_known();
+    wait_samples(20);
     finish_test();
+  endtask
+
+  // aresetn for three aclk edges with the bus idle, until the bench has seen it end
+  task automatic axi_reset_pulse();
+    wait_axi();
+    @(posedge aclk);
+    aresetn <= 0;
+    aclk_cycles(3);
+    aresetn <= 1;
+    while (axi_in_reset)
+      @(posedge aclk);
+  endtask
+
+  task automatic check_status_known();
+    if (!bench::reset_seen_known)
+      bench::fail("bench error: the core reset flag is not known");
+    check_status();
+  endtask
+
+  // With the bus idle, s_axi_awready and s_axi_arready return at H + 4 or H + 5, whichever is an
+  // aclk edge, or at H + 6 after a reset sampled low at one edge that ends on an aclk edge. After
+  // the first aclk edge from L + 2 on, they stay low until then.
+  task automatic core_reset_ready(int cycles, bit high_on_aclk);
+    longint low_edge;
+    longint high_edge;
+    longint expected;
+    longint low_from;
+    wait_axi();
+    @(posedge clk);
+    while ((bench::cycle + cycles) % 2 != (high_on_aclk ? 0 : 1))
+      @(posedge clk);
+    low_edge = bench::cycle;
+    high_edge = low_edge + cycles;
+    if (cycles == 1 && high_edge % 2 == 0)
+      expected = high_edge + 6;
+    else
+      expected = high_edge + 4 + high_edge % 2;
+    low_from = low_edge + 2 + low_edge % 2 + 2;
+    rst_n <= 0;
+    clk_cycles(cycles);
+    rst_n <= 1;
+    bench::after_core_reset(0);
+    while (bench::cycle < expected) begin
+      @(posedge aclk);
+      if (bench::cycle >= low_from && bench::cycle < expected && (s_axi_awready || s_axi_arready))
+        bench::fail($sformatf("READY high at cycle %0d after rst_n from cycle %0d to %0d, expected from cycle %0d",
+                              bench::cycle, low_edge, high_edge, expected));
+      if (bench::cycle == expected && !(s_axi_awready && s_axi_arready))
+        bench::fail($sformatf("AWREADY %0b ARREADY %0b at cycle %0d after rst_n from cycle %0d to %0d, expected both high",
+                              s_axi_awready, s_axi_arready, bench::cycle, low_edge, high_edge));
+    end
+    if (core_low_edge != low_edge || core_high_edge != high_edge)
+      bench::fail($sformatf("bench error: rst_n seen from cycle %0d to %0d, meant from %0d to %0d",
+                            core_low_edge, core_high_edge, low_edge, high_edge));
+    $display("rst_n from cycle %0d to %0d: READY back at cycle %0d", low_edge, high_edge, expected);
   endtask
 
   // After aresetn the READY outputs stay low until the core has no operation outstanding. An
@@ -2356,7 +2472,6 @@ module halfmoon_dpd_tb;
     axi_release = 1;
     while (!aresetn)
       @(posedge aclk);
-    bench::refused = 0;
     if (bench::wr_seen_at[swap_id] >= 0)
       bench::fail("bench error: the swap was answered before aresetn");
     wait_write(write_id);

@@ -181,3 +181,24 @@ def test_swap_and_refusal_in_status():
     assert halfmoon.read(model.STATUS) == (0 | 5 << 4 | 1 << 8, model.OKAY)
     assert halfmoon.read(model.ACTIVATE) == (0x106, model.OKAY)
     assert halfmoon.read(0x00C) == (0, model.SLVERR)
+
+
+def test_axi_reset_clears_activate_and_core_reset():
+    halfmoon = model.Halfmoon(8)
+    for index, data in enumerate(model.pack_set([model.Entry(ONE)])[:16]):
+        halfmoon.write(model.store_address(3, index // 4, index % 4), data)
+    assert halfmoon.write(model.ACTIVATE, 0x103) == model.OKAY
+    assert halfmoon.read(model.ACTIVATE) == (0x103, model.OKAY)
+    halfmoon.axi_reset()
+    assert halfmoon.read(model.ACTIVATE) == (0, model.OKAY)
+    assert halfmoon.read(model.STATUS) == (1 | 3 << 4, model.OKAY)
+
+    # notice taken before aresetn, then one still pending when it ends
+    halfmoon.core_reset()
+    halfmoon.axi_reset()
+    assert halfmoon.read(model.STATUS) == (0, model.OKAY)
+    halfmoon.core_reset()
+    halfmoon.axi_reset(notice_pending=True)
+    assert halfmoon.read(model.STATUS) == (1 << 9, model.OKAY)
+    assert halfmoon.read(model.STATUS) == (0, model.OKAY)
+    assert halfmoon.accept(0x20002000) == 0
