@@ -70,13 +70,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
 # Routing
+# Timing repair after global routing works on the worst tenth of the failing endpoints only. At a9bd445 it
+# took 20 minutes to move the worst slack from -43 to -41 ps over all 1,751 of them, while the clock tree's
+# repair had already closed setup on estimated parasitics.
+ROUTE_TNS_END_PERCENT = 10
 route: $(RESULTS)/5_route.odb
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) route $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
+	@$(STAMP) route $@ $< 'DONT_USE_CELLS=$(DONT_USE)' 'TNS_END_PERCENT=$(ROUTE_TNS_END_PERCENT)'
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS) do-route
+	$(ORFS) do-route TNS_END_PERCENT=$(ROUTE_TNS_END_PERCENT)
 
 # GDS
 final: $(RESULTS)/6_final.gds
