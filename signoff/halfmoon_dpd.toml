@@ -1,6 +1,9 @@
 include = "signoff/halfmoon_dpd.limits.toml"
 design = "design.json"
 
+# 120,000 placed cells take several times a small block's tool time.
+patience = 3
+
 # Both macros have only a typical Liberty view in the kit.
 [[macro]]
 name = "fakeregfile_128x64"
