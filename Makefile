@@ -70,17 +70,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
 # Routing
-# Timing repair after global routing works on the worst tenth of the failing endpoints only. At a9bd445 it
-# took 20 minutes to move the worst slack from -43 to -41 ps over all 1,751 of them, while the clock tree's
-# repair had already closed setup on estimated parasitics.
-ROUTE_TNS_END_PERCENT = 10
+# Global routing runs without timing repair. At a9bd445 that repair moved the worst slack only from -43 to
+# -41 ps in 20 minutes over all 1,751 failing endpoints, and not at all over the worst tenth, while the clock
+# tree's repair had already closed setup on estimated parasitics. What is left is repaired on the routed
+# database.
 route: $(RESULTS)/5_route.odb
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) route $@ $< 'DONT_USE_CELLS=$(DONT_USE)' 'TNS_END_PERCENT=$(ROUTE_TNS_END_PERCENT)'
+	@$(STAMP) route $@ $< 'DONT_USE_CELLS=$(DONT_USE)' 'SKIP_INCREMENTAL_REPAIR=1'
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS) do-route TNS_END_PERCENT=$(ROUTE_TNS_END_PERCENT)
+	$(ORFS) do-route SKIP_INCREMENTAL_REPAIR=1
 
 # GDS
 final: $(RESULTS)/6_final.gds
