@@ -45,3 +45,48 @@ area, standard cells and macros, with its utilization of the core.
      - not run
      - 16,153 (56%)
      - ``placement_registered_products.rst``
+   * - ``9cfe858``
+     - clock tree (repair), global route started and stopped
+     - -85.2
+     - -21,335
+     - +20 (after 11,852 hold buffers, estimated)
+     - 0 (global route)
+     - not run
+     - about 17,000 (+5.6% in repair)
+     - ``clock_tree_gated_branches.rst``
+   * - ``a9bd445``
+     - detailed placement
+     - -101.3
+     - -7,724
+     - not run
+     - not run
+     - not run
+     - see the record
+     - ``clock_tree_fewer_gates.rst``
+   * - ``a9bd445``
+     - clock tree (repair)
+     - -9.1 (propagated, estimated)
+     - not kept
+     - -9.4 at FF (estimated)
+     - not run
+     - not run
+     - +4.2% in repair
+     - ``clock_tree_fewer_gates.rst``
+   * - ``a9bd445``
+     - global route, repair stopped
+     - -41 to -43 (global route)
+     - -21,940
+     - not read
+     - 0
+     - not run
+     - not read
+     - this table (repair over all endpoints, 20 minutes)
+   * - ``a9bd445``, route as at ``e698a3f``
+     - global route without repair, detailed routing started
+     - not read
+     - not read
+     - not read
+     - 0
+     - not finished
+     - not read
+     - this table
