@@ -132,6 +132,18 @@ run. Bench runs are named by their plusargs in ``design.json``.
      - minor
      - Pipeline cuts are made against 700 ps.
      - placed timing at the slow corner with scan flops in
+   * - S1
+     - The plan turned both set-store banks by 90 degrees (84 by 16.72 um).
+       ASAP7 fins run one way only, so a turned SRAM can't be made, and an
+       abstract hides it from DRC and LVS. Upright, the banks are 84 um tall
+       and no longer fit a 45 um north band.
+     - serious
+     - The banks stand upright side by side at the north-east, flush with
+       the top of the core, the west one mirrored so that their pins face a
+       shared channel. Only R0, R180, MX and MY are allowed for any SRAM.
+     - ``flow/floorplan/check_floorplan.tcl`` (``macro_legality``,
+       ``set_store``), in CI on the placed design. It passed on the placement
+       of ``a9bd445`` and failed on a copy with one bank turned to R90.
    * - S2
      - Entry 2 is a product and entry 3 is entry 2 delayed by one. At full
        rate the first sample of an index-changing set is accepted before the
