@@ -82,11 +82,11 @@ area, standard cells and macros, with its utilization of the core.
      - not read
      - this table (repair over all endpoints, 20 minutes)
    * - ``a9bd445``, route as at ``e698a3f``
-     - global route without repair, detailed routing started
+     - detailed routing, first pass, not finished
      - not read
      - not read
      - not read
      - 0
-     - not finished
+     - 12,922 at 90% of the first pass (31 minutes)
      - not read
      - this table

@@ -12,9 +12,11 @@ copies sit in a row on the chip with the capture bus running straight through th
 green, delay history gold, sequencer purple, set store cyan, AXI slave orange, capture pipe magenta, clock tree
 black, SRAMs dark grey. Made by `flow/picture/dump_cells.tcl` and `flow/picture/placement_picture.py`.*
 
-**Status: not signed off.** The full-size block has been placed and its clock trees built at the
-specification's clock. Setup closed on estimated parasitics in the clock tree's repair. Routing had not
-finished when these figures were written, and no whole `signoff run` has run on a routed database.
+**Status: not signed off.** The full-size block (107,493 synthesized cells, five SRAMs) has been placed and its
+clock trees built at the specification's clock, with setup within 9.1 ps of closure on estimated parasitics.
+Routing had not finished when these figures were written, and no whole `signoff run` has run on a routed
+database. The figures below are from commit `a9bd445` and later commits that left its RTL and flow alone up to
+the routing stage; the README was written at the commit that holds it.
 
 ## Targets and results
 
@@ -41,14 +43,31 @@ a 10% derate, so every figure through an SRAM is an estimate.
 | Two-instance abutment, capture bus | setup and hold at SS and FF | not measured | |
 
 
+## Closed
+
+- `signoff run --only lock,design,bench,coverage,mutants` passes at `1b08d1b`: 11 bench runs against the model,
+  99.5% of lines and 99.3% of branches, 28 of 30 mutants caught (the survivors are listed under open items).
+- `signoff run --early` passes on the placed database of `a9bd445` (placement, constraints, exceptions).
+- The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) passes all 18 checks on that
+  placement: outline, utilization, macro orientation and keep-outs, pin sides and capture tracks, routing
+  layers, supply straps, and eight chains of 789 or 790 flops.
+- The four-state simulation passes: no control output is unknown after reset.
+- Every finding of the design review (R1 to R16) and of the second review (S1 to S6) has its fix and its test
+  or run in `doc/design_review.rst`.
+- Each own check has been seen to fail on a bad input (`runs/own_checks_bad_inputs.rst`).
+
 ## Open items
 
 These are open at the last commit. Each miss of a sign-off check will stand in `signoff/pending` with its
 figure and cause once the whole `signoff run` has run on a routed database; none has yet.
 
 - **No whole sign-off run.** `signoff run` has passed `--only lock,design,bench,coverage,mutants` and `--early`
-  on the placed database, and nothing else has run on a routed database. The routed database of `a9bd445`
-  (clock tree as recorded, routing without repair after global routing, as the Makefile now does) was in detailed routing when these figures were written.
+  on the placed database, and nothing else has run on a routed database. The routing of `a9bd445` (clock
+  tree as recorded, no repair after global routing, as the Makefile now does) was in its detailed stage when
+  these figures were written: global routing had no overflow, and the router's first pass stood at 90% with
+  12,922 violations after 31 minutes. Its result and
+  everything after it (GDS, views, model and abutment checks, scan shift, IR drop, the whole `signoff run`)
+  are the next work.
 - **Clock insertion delay** is 69 ps over on `clk` (own check key `clock_insertion_clk`) and 49 ps over on
   `aclk` (`clock_insertion_aclk`), measured on the clock tree of `a9bd445`. The tree has six levels of LVT
   buffers, and the port's driving cell adds about 50 ps. Skew meets its target.
@@ -66,8 +85,11 @@ figure and cause once the whole `signoff run` has run on a routed database; none
 - **CI time.** The flow through global placement takes about 35 minutes at this size, against the 20 minutes
   that CI aims at.
 - **`make signoff`** stops at the first own check that misses, before `signoff run`.
-- **Bench.** One mutant survives (`read_reset_hit` in the AXI slave): no run has a read still waiting when the
-  core reset flag clears. A source that keeps TVALID high through a reset of this block alone sets the frame
+- **Bench.** Three mutants survive over the two samples drawn. `read_reset_hit` in the AXI slave
+  (`!r_handshake` stuck at 0) needs a better test: no run has a read still waiting when the core reset flag
+  clears. Two are argued equivalent but not proved: `prefetch_clear` stuck at 0 in slot 3's prefetch register
+  (the fill mask already zeroes any stale value), and `decode_copy` stuck at 1 in `source_level`, where the mux
+  serves only `f1 == 8`, which an eight-entry set can't reach. A source that keeps TVALID high through a reset of this block alone sets the frame
   phase by the sample that it held, so its latency from TVALID depends on when the reset ended; the
   specification asks the source to start after the reset.
 
