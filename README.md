@@ -46,7 +46,7 @@ a 10% derate, so every figure through an SRAM is an estimate.
 ## Closed
 
 - `signoff run --only lock,design,bench,coverage,mutants` passes at `1b08d1b`: 11 bench runs against the model,
-  99.5% of lines and 99.3% of branches, 28 of 30 mutants caught (the survivors are listed under open items).
+  99.5% of lines and 99.3% of branches, 28 of 30 mutants caught, and 19 of 20 in the control logic (the survivors are listed under open items).
 - `signoff run --early` passes on the placed database of `a9bd445` (placement, constraints, exceptions).
 - The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) passes all 18 checks on that
   placement: outline, utilization, macro orientation and keep-outs, pin sides and capture tracks, routing
@@ -85,7 +85,8 @@ figure and cause once the whole `signoff run` has run on a routed database; none
 - **CI time.** The flow through global placement takes about 35 minutes at this size, against the 20 minutes
   that CI aims at.
 - **`make signoff`** stops at the first own check that misses, before `signoff run`.
-- **Bench.** Three mutants survive over the two samples drawn. `read_reset_hit` in the AXI slave
+- **Bench.** The last mutant run caught 28 of 30 mutants of all logic and 19 of 20 of the control logic, and
+  left three survivors. `read_reset_hit` in the AXI slave
   (`!r_handshake` stuck at 0) needs a better test: no run has a read still waiting when the core reset flag
   clears. Two are argued equivalent but not proved: `prefetch_clear` stuck at 0 in slot 3's prefetch register
   (the fill mask already zeroes any stale value), and `decode_copy` stuck at 1 in `source_level`, where the mux
