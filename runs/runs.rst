@@ -87,6 +87,6 @@ area, standard cells and macros, with its utilization of the core.
      - not read
      - not read
      - 0
-     - 12,922 at 90% of the first pass (31 minutes)
+     - 23,567 after the first pass (about 35 minutes), second pass running
      - not read
      - this table

@@ -64,8 +64,8 @@ figure and cause once the whole `signoff run` has run on a routed database; none
 - **No whole sign-off run.** `signoff run` has passed `--only lock,design,bench,coverage,mutants` and `--early`
   on the placed database, and nothing else has run on a routed database. The routing of `a9bd445` (clock
   tree as recorded, no repair after global routing, as the Makefile now does) was in its detailed stage when
-  these figures were written: global routing had no overflow, and the router's first pass stood at 90% with
-  12,922 violations after 31 minutes. Its result and
+  these figures were written: global routing had no overflow, and the router's first pass ended with 23,567
+  violations after about 35 minutes, with the second pass running. Its result and
   everything after it (GDS, views, model and abutment checks, scan shift, IR drop, the whole `signoff run`)
   are the next work.
 - **Clock insertion delay** is 69 ps over on `clk` (own check key `clock_insertion_clk`) and 49 ps over on
