@@ -12,7 +12,8 @@ export FLOW_HOME DESIGN_CONFIG
 # no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK) \
+# ORFS runs its steps of one target in order, also when make runs targets side by side (make -j).
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK) \
 	NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 STAMP = flow/stamp
 
@@ -152,7 +153,9 @@ check-utilization:
 	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
 		CHECK_FIGURES=$(CHECKS)/utilization.txt
 
-# Tests, as CI runs them with make -k test, so that every part runs and any failure fails the target
+# Tests, as CI runs them with make -k -j3 test, so that every part runs and any failure fails the target
+# The bench, coverage and mutants run beside the flow through global placement, so the two sign-off runs
+# write to folders of their own.
 TESTS = test-model test-signoff test-four-state test-early test-floorplan
 .PHONY: $(TESTS)
 test: $(TESTS)
@@ -161,7 +164,7 @@ test-model:
 	python3 -m pytest -q tests
 
 test-signoff:
-	signoff run signoff/halfmoon_dpd.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/halfmoon_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/tests
 
 test-four-state:
 	checks/four_state.sh
@@ -171,7 +174,7 @@ test-mutant-equivalence:
 	checks/mutant_equivalence/run.sh
 
 test-early: ci-flow
-	signoff run signoff/halfmoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/halfmoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 test-floorplan: ci-flow
 	$(ORFS) run RUN_SCRIPT=flow/floorplan/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

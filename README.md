@@ -122,7 +122,7 @@ every figure through an SRAM is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls `make -k test`): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with `signoff run --early` on it, and the floorplan and scan check |
+| `make test` | what CI runs (`.ci/run` calls `make -k -j3 test`, the bench beside the flow): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with `signoff run --early` on it, and the floorplan and scan check |
 | `make synth floorplan place cts route eco final` | the flow stage by stage, each database kept in `build/flow/results/asap7/halfmoon_dpd/base`; `eco` is the threshold-swap ECO on the routed database, clock pass first |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF with an early companion for each, netlist, SPEF and SDC in `build/views` |
 | `make check-models check-abutment` | the Liberty models against the routed block, and two abutted instances on those models |
