@@ -520,6 +520,12 @@ clocks would clock the macro about 20 ps after them. The latest sinks are the
 set-store table registers, whose row clock gates have trees of three levels
 because each row's 102 registers are spread over about 40 um.
 
+Clock nets run on M4 to M7, whose resistance per um is less than half of M2's
+and M3's, so that clock slew at the registers stays under 60 ps at TT. The
+global router holds only the nets above the leaves to that range, so the flow
+routes the leaf nets again on M4 to M7 after global routing; only the stacks
+down to the register pins stay on M2 and M3 (``runs/leaf_clock_layers.rst``).
+
 Clock gates (``dpd_clock_gate``, an ICG cell with its test enable on
 ``scan_en``) serve the registers that load only at an activation or at a delay
 line's write: the rows of both table copies, the sequencer's decode tables and

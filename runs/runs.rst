@@ -171,3 +171,21 @@ area, standard cells and macros, with its utilization of the core.
      - 0 router violations; DRC passes in sign-off
      - 13,757.4 cells after routing (sign-off)
      - ``clock_eco.rst``; ``clk`` insertion 337.7 ps (was 363.5)
+   * - tree step with a rule of double width on the 277 leaf clock nets (a branch, not merged), on the release build of ``c4099ed``
+     - clock tree (repair), global route; detailed route stopped
+     - not read
+     - not read
+     - not read
+     - 0 (global route, 673,114 um)
+     - not run
+     - not read
+     - ``leaf_clock_layers.rst``; TT clock slew estimate 177.0 ps at global routing; dropped
+   * - ``558b5c7`` leaf clock nets routed again on M4 to M7, on the release build of ``c4099ed``
+     - global and detailed route, ECO (1,147 cells in another threshold flavour), GDS, views, own checks, whole ``signoff run --record``
+     - +5.2 (sign-off); -25.6 before the ECO (extracted)
+     - 0
+     - +4.0 at FF (sign-off)
+     - 0 (global route, 664,273 um)
+     - 0 router violations; DRC passes in sign-off
+     - 13,757 cells after routing (sign-off)
+     - ``leaf_clock_layers.rst``; TT clock slew 57.8 ps (was 79.6)

@@ -6,10 +6,10 @@ halfmoon_dpd,core_area_um2,30407.9
 halfmoon_dpd,die_area_um2,31181.8
 halfmoon_dpd,excepted_endpoints,0
 halfmoon_dpd,exceptions,2
-halfmoon_dpd,hold_slack_ns,0.003146
+halfmoon_dpd,hold_slack_ns,0.00397
 halfmoon_dpd,period_ns,0.904
-halfmoon_dpd,power_mw,76.0002
-halfmoon_dpd,setup_slack_ns,0.005342
+halfmoon_dpd,power_mw,75.9007
+halfmoon_dpd,setup_slack_ns,0.005248
 halfmoon_dpd,synth_cells,107488
 halfmoon_dpd,timed_endpoints,26594
-halfmoon_dpd,wire_length_um,493057
+halfmoon_dpd,wire_length_um,492544

@@ -6,29 +6,31 @@ that sample and its history, weights them with the active coefficient set and ha
 interface a fixed 39 clocks later. It is hardened as an arrayable ASAP7 macro with five SRAM macros, and eight
 copies sit in a row on the chip with the capture bus running straight through them.
 
-![Routed layout of c4099ed, M3 to M7 and the M9 straps](runs/layout_c4099ed.png)
+![Routed layout of 558b5c7, M3 to M7 and the M9 straps](runs/layout_558b5c7.png)
 
-*Routed layout of `c4099ed` (216.27 x 144.18 um), M3 red, M4 green, M5 gold, M6 purple, M7 cyan, M9 supply
+*Routed layout of `558b5c7` (216.27 x 144.18 um), M3 red, M4 green, M5 gold, M6 purple, M7 cyan, M9 supply
 straps outlined. The three history banks stand in the middle band and the two set-store banks at the
-north-east. Made by `flow/picture/layout_picture.py` from the final GDS of the release run. The ECO of
-`d48a1ad` changes threshold flavours only, so its wires are the same.*
+north-east. Made by `flow/picture/layout_picture.py` from the final GDS of the run at `558b5c7`.*
 
-**Status: not signed off.** `make signoff` at `c4099ed`, started on a new machine with an empty build folder,
-built the full-size block (107,488 synthesized cells, 122,237 placed, five SRAMs) to the GDS at the
-specification's clock with no router violation. At `d48a1ad` the threshold-swap ECO on the routed database
-gained a clock pass, and `make` ran it and every later step again on that build: setup and hold are met,
-the `clk` insertion delay now meets its target (337.7 ps against 350), and the whole `signoff run --record`
-ended `SIGNOFF OPEN halfmoon_dpd (not signed off): 27 passed; open: clocks`. One miss is open: clock slew at
-TT, 79.6 ps on 81 register clock pins against 60. It is listed below and in `signoff/pending`.
+**Status: SIGNOFF PASS at `558b5c7`, on a build that reused the release run's first stages.** `make signoff`
+at `c4099ed`, started on a new machine with an empty build folder, built the full-size block (107,488
+synthesized cells, 122,237 placed, five SRAMs) to the GDS at the specification's clock. At `558b5c7` global
+routing routes the leaf clock nets again on M4 to M7, which closed the last miss (clock slew at TT, 79.6 ps
+against 60, now 57.8). `make` ran global routing and every later stage again on the release build of
+`c4099ed`, whose synthesis, floorplan, placement and tree step have the same inputs, and the whole
+`signoff run --record` on the result ended `SIGNOFF PASS halfmoon_dpd: 28 passed`. A release run from an
+empty build folder at `558b5c7` was not made, and `signoff run --release` was stopped before it ended; both
+are listed below.
 
 ## Targets and results
 
-Figures are from the run at `d48a1ad` (`runs/clock_eco.rst`): the release build of `c4099ed`
-(`runs/routed_c4099ed.rst`) through fill, whose stages have the same inputs at both commits, then the timing
-ECO with its clock pass, the GDS, the views, the project's own checks that `make signoff` runs, and the whole
-`signoff run --record` on the result, whose figures are in `runs/signoff.csv`. The commits after `d48a1ad`
-change only the README, `runs/` and `signoff/pending`. SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so
-every figure through an SRAM is an estimate.
+Figures are from the run at `558b5c7` (`runs/leaf_clock_layers.rst`): the release build of `c4099ed`
+(`runs/routed_c4099ed.rst`) through the tree step, whose stages have the same inputs at both commits, then
+global and detailed routing, fill, the timing ECO, the GDS, the views, the project's own checks that
+`make signoff` runs, and the whole `signoff run --record` on the result, whose figures are in
+`runs/signoff.csv`. The commits after `558b5c7` change only CI, the README, `doc/plan.rst`, `runs/` and `signoff/pending`.
+SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every figure through
+an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,19 +38,19 @@ every figure through an SRAM is an estimate.
 | Latency, fixed, sample in to out | at most 44 clocks | 39 clocks for every sample | same |
 | Bit-exact against the model | every output | every output of the bench runs, also on the final netlist | `signoff` bench and gatesim |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.3% | `signoff` coverage |
-| Setup at SS, 904 ps, 27 ps uncertainty, 5% OCV | slack at least 0 | +5.3 ps on `clk` (`u_mac/staging[38]` to a MAC lane partial product); shift mode +4.78 ns | `signoff` slack |
-| Hold at FF, 10 ps uncertainty | slack at least 0 | +3.1 ps at FF, +15.5 ps at TT, +28.3 ps at SS | same |
-| Clock insertion delay, SS | at most 350 ps | `clk` 337.7 ps max, 312.4 mean; `aclk` 302.9 ps | `make check-clock-tree`, final extraction |
-| Clock skew, SS | within 80 ps | `clk` 47.0 ps, `aclk` 9.8 ps | same |
-| Clock slew at the registers, TT | at most 60 ps | 79.6 ps on 81 of 6,318 pins (fails) | `signoff` clocks |
-| SLVT share | at most 32% of cells | 5.5% (6,709 of 122,237) | `make check-slvt-share` |
+| Setup at SS, 904 ps, 27 ps uncertainty, 5% OCV | slack at least 0 | +5.2 ps on `clk` (`u_product/operand_a[23]` to `u_product/first_ii_upper[18]`); shift mode +4.78 ns | `signoff` slack |
+| Hold at FF, 10 ps uncertainty | slack at least 0 | +4.0 ps at FF, +16.8 ps at TT, +28.6 ps at SS | same |
+| Clock insertion delay, SS | at most 350 ps | `clk` 330.4 ps max, 312.3 mean; `aclk` 302.9 ps | `make check-clock-tree`, final extraction |
+| Clock skew, SS | within 80 ps | `clk` 39.7 ps, `aclk` 9.5 ps | same |
+| Clock slew at the registers, TT | at most 60 ps | 57.8 ps, no pin over (worst `u_history/bank[1].word[26]`) | `signoff` clocks |
+| SLVT share | at most 32% of cells | 5.3% (6,458 of 122,237) | `make check-slvt-share` |
 | Outline | 3:2 at 54% | 216.27 x 144.18 um, 53.63% at the floorplan | `make check-utilization` |
 | Cells | about 50,000 placed, at most 150,000 synthesized | 107,488 synthesized, 122,237 placed | `signoff` size and placement |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations, nothing above M7 | `signoff` routing |
 | Static IR drop, 3 mW per SRAM | within 2% per rail | 0.66% on VSS, 0.64% on VDD | `signoff` ir |
-| Power, workload at TT | no limit | 76.0 mW (Liberty figures for the SRAMs) | `signoff` power |
-| Liberty models against the routed block | within 10 ps | every arc within 10 ps at SS, TT and FF, worst 1.9 ps, with the early companion models for the clock-to-output minimum | `make check-models` |
-| Two-instance abutment, capture bus | setup and hold at SS and FF | passes: worst setup 380.1 ps at SS, worst hold 84.2 ps at FF | `make check-abutment` |
+| Power, workload at TT | no limit | 75.9 mW (Liberty figures for the SRAMs) | `signoff` power |
+| Liberty models against the routed block | within 10 ps | every arc within 10 ps at SS, TT and FF, worst 1.8 ps, with the early companion models for the clock-to-output minimum | `make check-models` |
+| Two-instance abutment, capture bus | setup and hold at SS and FF | passes: worst setup 370.9 ps at SS, worst hold 86.6 ps at FF | `make check-abutment` |
 | Scan shift through eight chains | every chain shifts | passes, 256 bits through each chain of the final netlist | `checks/scan_shift.sh` |
 
 ## Closed
@@ -57,32 +59,38 @@ every figure through an SRAM is an estimate.
   empty build folder on a new machine and reached the GDS, the views, the own checks, the scan shift, the
   mutant proofs and the model and abutment checks in about 5 h 20 min. Its last step, `signoff run`, was stopped
   and replaced by the whole `signoff run --record` of the same configuration on the same database, started
-  beside it. At `d48a1ad`, `make final views` on that build ran the timing ECO and every later stage again,
-  and the steps of `make signoff` after them ran as separate commands side by side; a release run from an
-  empty build folder at `d48a1ad` was not made. `signoff run` ends OPEN with exit status 0 while every miss is
-  in `signoff/pending`, so `make signoff` now ends without failure although the block is not signed off.
-- Setup and hold: the ECO (`flow/eco.tcl`) changes only the threshold flavour of 1,441 cells on the routed
-  database, moves and routes nothing, and took setup at SS from -39.7 to +5.3 ps and hold from +0.2 to
-  +3.1 ps in the flow's extraction. `signoff` slack then read +5.3 ps of setup and +3.1 ps of hold at FF, and
+  beside it. At `558b5c7`, `make signoff` on that build ran global routing and every later stage again up to
+  the GDS, and the steps after it ran as separate commands side by side (`runs/leaf_clock_layers.rst`); a
+  release run from an empty build folder at `558b5c7` was not made.
+- Clock slew at the registers at TT: 57.8 ps against 60, no pin over (`signoff` clocks; 79.6 ps on 81 pins at
+  `d48a1ad`). The global router keeps only clock nets without register sinks on the clock layers, so the leaf
+  nets ran on M2 and M3. Global routing now routes the 277 leaf nets again with the signal layers narrowed to
+  M4 to M7 (`flow/global_route_repair.tcl`); their M2 and M3 wire fell from 10,330 to 2,599 um, most of what
+  is left being the stacks down to the register pins. A rule of double width on the leaves and leaf buffers
+  moved to their sinks were judged at global routing first and dropped (`runs/leaf_clock_layers.rst`).
+- Setup and hold: the ECO (`flow/eco.tcl`) changes only the threshold flavour of 1,147 cells on the routed
+  database, moves and routes nothing, and took setup at SS from -25.6 to +5.2 ps and hold from +1.9 to
+  +4.0 ps in the flow's extraction. `signoff` slack then read +5.2 ps of setup and +4.0 ps of hold at FF, and
   passes in both modes at SS, TT and FF.
-- `clk` insertion delay at SS: 337.7 ps against 350 (own check, final extraction). All sinks that were over
+- `clk` insertion delay at SS: 330.4 ps against 350 (own check, final extraction). All sinks that were over
   340 ps sat below one delay buffer that the tree builder adds to balance the history banks' gated branches;
   the ECO's clock pass puts the 79 clock buffers and gates below it in SLVT, which brings only those sinks
   earlier (`runs/clock_eco.rst`).
 - Data slew and capacitance: slew repair on the global routes (`flow/global_route_repair.tcl`) and the ECO's
   slew pass leave no pin over its limit, and the scan outputs have their port buffers (`signoff` electrical).
-- The whole `signoff run --record` at `d48a1ad` passes every check but `clocks`: design, size, placement, grid,
+- The whole `signoff run --record` at `558b5c7` passes every check: lock, clocks, design, size, placement, grid,
   structure, coverage, crossings, bench, mutants, equivalence with the synthesized netlist, the RTL match,
   macros, electrical, parasitics, slack, corners, LVS, power, gate-level simulation, constrained, SDC, IR drop,
   routing (0 opens, shorts or violations, nothing above M7), DRC (258 rules), exceptions and goals.
 - Clock skew of both clocks, and the insertion delay of both, at SS and FF (own check, final extraction). The
   port registers sit near their clock's mean arrival (`signoff` clocks).
 - The Liberty models of each corner, with an early companion for the clock-to-output minimum, match the routed
-  block within 10 ps on all 874 arcs at SS, TT and FF (worst 1.9 ps), and two abutted instances pass setup and
+  block within 10 ps on all 874 arcs at SS, TT and FF (worst 1.8 ps), and two abutted instances pass setup and
   hold on them at SS and FF (`make check-models check-abutment`; `runs/model_match_min.rst`).
 - The scan shift simulation passes all eight chains of the final netlist (789 or 790 flops each).
 - The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) and `signoff run --early` pass in CI on
-  the placed database; CI at `c4933bf` passed from a fresh clone with an empty home folder in 31 minutes.
+  the placed database; CI at `898c62c` passed from a fresh clone with an empty home folder in 24 minutes, with
+  a detailed route on eight threads beside it.
 - The four-state simulation passes: no control output is unknown after reset.
 - The two mutants that survive signoff's mutation run are proved equivalent without bounds
   (`checks/mutant_equivalence/run.sh`, `runs/mutant_equivalence.rst`), and every other mutant is caught.
@@ -96,22 +104,21 @@ every figure through an SRAM is an estimate.
 
 ## Open items
 
-- **Clock slew at TT** (`halfmoon_dpd:clocks:slew/*/TT`): 79.6 ps against 60 ps on 81 register clock pins,
-  worst on history bank 1. The drivers are fast (9 to 18 ps); the wires are slow. The global router keeps only
-  clock nets without register sinks on the clock layers (M4 to M7), so every leaf net is routed with the
-  signal layers, and the gated trees' leaves run 30 to 70 um on M2 and M3, up to 3.4 kOhm. A rule of double
-  width and spacing on the 32 slowest leaf nets, routed again on the routed block, stopped in the detailed
-  router with DRT-1231 on an untouched net after a full re-route's worth of time (`runs/clock_eco.rst`). The
-  fix that is left: that rule set in the tree step, before routing, which needs the flow to run again from the
-  clock tree (about four hours).
-- **Detailed routing time**: 155 minutes and 34.4 GB at eight threads in the release run, against 76 minutes on
-  `6a48255`, so a release run takes about five hours. The cause was not traced. The detailed router does not
+- **No release run from an empty build folder at `558b5c7`.** The signed-off run reused the release build of
+  `c4099ed` through the tree step; `make signoff` from empty at `558b5c7` takes about five hours and was not
+  made in the time left. `signoff run --release` on the same build was started and stopped unfinished.
+- **Detailed routing time**: 155 minutes and 34.4 GB at eight threads in the release run (150 minutes and
+  33.2 GB at `558b5c7`), against 76 minutes on `6a48255`, so a release run takes about five hours. The cause
+  was not traced. The detailed router does not
   keep the wires of a routed block either: routing 33 changed nets again took as long as the first routing.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
-- **CI time.** CI took 31 minutes at `c4933bf` (beside a clock tree run), against the 20 minutes that it aims at.
-  The flow through global placement is most of it.
+- **CI time.** CI took 24 minutes at `898c62c` (beside a detailed route), against the 20 minutes that it aims
+  at; the bench and the flow through global placement now run side by side, and global placement alone takes
+  about ten minutes.
+- **Clock slew margin.** The worst clock pin reads 57.8 ps at TT against 60, 2.2 ps of margin, on history
+  bank 1's gated leaf.
 - **Detailed routing needs 34 GB** at eight threads, so two routing runs can't share the machine
   (`runs/routing_memory.rst`).
 - **Stream source through a reset.** A source that keeps TVALID high through a reset of this block alone sets
