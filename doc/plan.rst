@@ -1,6 +1,6 @@
-=========================
+==========================
 Halfmoon-DPD specification
-=========================
+==========================
 
 Halfmoon-DPD is the digital predistorter of one transmit path. It takes one
 complex sample every six core clocks from crest-factor reduction, builds up to

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Clock tree with wide leaves, ``6a48255``
-=======================================
+========================================
 
 The tree of ``a9bd445`` missed the 350 ps insertion delay target by 69 ps on
 ``clk`` and 49 ps on ``aclk``. The same placement was rebuilt on a new machine

@@ -1,6 +1,6 @@
-====================================================
+======================================================
 First routed block and whole sign-off run, ``6a48255``
-====================================================
+======================================================
 
 The flow of ``6a48255`` (the clock tree of ``clock_tree_wide_leaves.rst``)
 reached detailed routing with no violations after 76 minutes and 33 GB::
