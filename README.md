@@ -89,8 +89,8 @@ an SRAM is an estimate.
   hold on them at SS and FF (`make check-models check-abutment`; `runs/model_match_min.rst`).
 - The scan shift simulation passes all eight chains of the final netlist (789 or 790 flops each).
 - The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) and `signoff run --early` pass in CI on
-  the placed database; CI at `898c62c` passed from a fresh clone with an empty home folder in 24 minutes, with
-  a detailed route on eight threads beside it.
+  the placed database; CI at `793bf11` passed from a fresh clone with an empty home folder in 28 minutes,
+  with a whole `signoff run --release` beside it (24 minutes at `898c62c`, beside a detailed route).
 - The four-state simulation passes: no control output is unknown after reset.
 - The two mutants that survive signoff's mutation run are proved equivalent without bounds
   (`checks/mutant_equivalence/run.sh`, `runs/mutant_equivalence.rst`), and every other mutant is caught.
@@ -114,7 +114,8 @@ an SRAM is an estimate.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
-- **CI time.** CI took 24 minutes at `898c62c` (beside a detailed route), against the 20 minutes that it aims
+- **CI time.** CI took 24 minutes at `898c62c` (beside a detailed route) and 28 at `793bf11` (beside a sign-off
+  run), against the 20 minutes that it aims
   at; the bench and the flow through global placement now run side by side, and global placement alone takes
   about ten minutes.
 - **Clock slew margin.** The worst clock pin reads 57.8 ps at TT against 60, 2.2 ps of margin, on history
