@@ -128,8 +128,10 @@ Not done
 
 * The run reused the release build of ``c4099ed`` through the tree step. A
   release run from an empty build folder at ``558b5c7`` (about five hours) was
-  not made, and ``signoff run --release`` was started beside the second record
-  run and stopped before it ended, to give that run the machine.
+  not made. ``signoff run --release`` was started beside the second record run
+  and stopped before it ended, to give that run the machine; run again on the
+  same build afterwards, it ended ``SIGNOFF PASS halfmoon_dpd: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults``.
 * The pass does not check that the incremental router took the leaf nets up:
   without the temporary pins it rerouted nothing and printed nothing (a probe
   showed that). The figures above show that it did in this run; a guard in the

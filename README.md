@@ -18,9 +18,9 @@ synthesized cells, 122,237 placed, five SRAMs) to the GDS at the specification's
 routing routes the leaf clock nets again on M4 to M7, which closed the last miss (clock slew at TT, 79.6 ps
 against 60, now 57.8). `make` ran global routing and every later stage again on the release build of
 `c4099ed`, whose synthesis, floorplan, placement and tree step have the same inputs, and the whole
-`signoff run --record` on the result ended `SIGNOFF PASS halfmoon_dpd: 28 passed`. A release run from an
-empty build folder at `558b5c7` was not made, and `signoff run --release` was stopped before it ended; both
-are listed below.
+`signoff run --record` on the result ended `SIGNOFF PASS halfmoon_dpd: 28 passed`; `signoff run --release` on
+the same build ended `SIGNOFF PASS halfmoon_dpd: 29 passed`. A release run from an empty build folder at
+`558b5c7` was not made; it is listed below.
 
 ## Targets and results
 
@@ -106,7 +106,7 @@ an SRAM is an estimate.
 
 - **No release run from an empty build folder at `558b5c7`.** The signed-off run reused the release build of
   `c4099ed` through the tree step; `make signoff` from empty at `558b5c7` takes about five hours and was not
-  made in the time left. `signoff run --release` on the same build was started and stopped unfinished.
+  made in the time left.
 - **Detailed routing time**: 155 minutes and 34.4 GB at eight threads in the release run (150 minutes and
   33.2 GB at `558b5c7`), against 76 minutes on `6a48255`, so a release run takes about five hours. The cause
   was not traced. The detailed router does not
