@@ -131,7 +131,7 @@ signoff: final views
 # Own checks of the targets that sign-off doesn't judge, each figure in build/checks/NAME.txt
 # Every one runs even when another fails. They read the databases and build nothing.
 CHECKS = build/checks
-OWN_CHECKS = check-clock-tree check-clock-tree-fast check-slvt-share check-utilization
+OWN_CHECKS = check-clock-tree check-clock-tree-fast check-clock-leaf-layers check-slvt-share check-utilization
 .PHONY: check-own $(OWN_CHECKS)
 check-own:
 	$(MAKE) -k $(OWN_CHECKS)
@@ -144,6 +144,11 @@ check-clock-tree:
 check-clock-tree-fast:
 	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
 		CHECK_FIGURES=$(CHECKS)/clock_tree_fast.txt CLOCK_CHECK_CORNER=fast
+
+# Guards the leaf clock pass of global routing, which reports nothing when the router leaves the nets as they were
+check-clock-leaf-layers:
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_leaf_layers.tcl RUN_LOG_NAME_STEM=check_clock_leaf_layers \
+		CHECK_FIGURES=$(CHECKS)/clock_leaf_layers.txt
 
 check-slvt-share:
 	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/slvt_share.tcl RUN_LOG_NAME_STEM=check_slvt_share \
