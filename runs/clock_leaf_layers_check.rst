@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Check of the leaf clock layers, on a good and a bad run
-=====================================================
+=======================================================
 
 The leaf clock pass of global routing (``flow/global_route_repair.tcl``)
 routes the 277 leaf clock nets again with the signal layers narrowed to M4 to
