@@ -136,4 +136,6 @@ Not done
   without the temporary pins it rerouted nothing and printed nothing (a probe
   showed that). The figures above show that it did in this run; a guard in the
   flow that fails when the leaves still run on M2 and M3 is not written.
+  An own check of the routed database that does this was added afterwards
+  (``clock_leaf_layers_check.rst``).
 * The worst clock pin has 2.2 ps of margin at TT (57.8 ps against 60).
