@@ -89,8 +89,11 @@ an SRAM is an estimate.
   hold on them at SS and FF (`make check-models check-abutment`; `runs/model_match_min.rst`).
 - The scan shift simulation passes all eight chains of the final netlist (789 or 790 flops each).
 - The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) and `signoff run --early` pass in CI on
-  the placed database; CI at `793bf11` passed from a fresh clone with an empty home folder in 28 minutes,
-  with a whole `signoff run --release` beside it (24 minutes at `898c62c`, beside a detailed route).
+  the placed database; CI at `46487ec` passed from a fresh clone with an empty home folder in 22 minutes,
+  beside the placement of a release run (28 minutes at `793bf11`, beside a whole `signoff run --release`).
+- The leaf clock pass of global routing has a guard: `make check-clock-leaf-layers`, one of `make check-own`,
+  fails when M1 to M3 carry more than half of the leaf clock wire. It read 21.1% on the build of `558b5c7`
+  and 80.6% (fail) on the release build of `c4099ed`, before the pass (`runs/clock_leaf_layers_check.rst`).
 - The four-state simulation passes: no control output is unknown after reset.
 - The two mutants that survive signoff's mutation run are proved equivalent without bounds
   (`checks/mutant_equivalence/run.sh`, `runs/mutant_equivalence.rst`), and every other mutant is caught.
@@ -114,9 +117,8 @@ an SRAM is an estimate.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
-- **CI time.** CI took 24 minutes at `898c62c` (beside a detailed route) and 28 at `793bf11` (beside a sign-off
-  run), against the 20 minutes that it aims
-  at; the bench and the flow through global placement now run side by side, and global placement alone takes
+- **CI time.** CI took 22 minutes at `46487ec` (beside a placement) and 28 at `793bf11` (beside a sign-off
+  run), against the 20 minutes that it aims at; the bench and the flow through global placement now run side by side, and global placement alone takes
   about ten minutes.
 - **Clock slew margin.** The worst clock pin reads 57.8 ps at TT against 60, 2.2 ps of margin, on history
   bank 1's gated leaf.
@@ -134,7 +136,7 @@ an SRAM is an estimate.
 | `make synth floorplan place cts route eco final` | the flow stage by stage, each database kept in `build/flow/results/asap7/halfmoon_dpd/base`; `eco` is the threshold-swap ECO on the routed database, clock pass first |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF with an early companion for each, netlist, SPEF and SDC in `build/views` |
 | `make check-models check-abutment` | the Liberty models against the routed block, and two abutted instances on those models |
-| `make check-own` | the project's own checks: clock insertion delay and skew, the SLVT share and the utilization |
+| `make check-own` | the project's own checks: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share and the utilization |
 | `make signoff` | the release run, from a clean checkout to GDS, then the own checks, the scan shift simulation, the mutant proofs, the model and abutment checks and `signoff run --record`; every part runs and any failure fails it |
 
 A stage runs again only when the content of its inputs changes (`flow/stamp`). `build/` may be a link to a cache
