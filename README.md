@@ -89,8 +89,9 @@ an SRAM is an estimate.
   hold on them at SS and FF (`make check-models check-abutment`; `runs/model_match_min.rst`).
 - The scan shift simulation passes all eight chains of the final netlist (789 or 790 flops each).
 - The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) and `signoff run --early` pass in CI on
-  the placed database; CI at `46487ec` passed from a fresh clone with an empty home folder in 22 minutes,
-  beside the placement of a release run (28 minutes at `793bf11`, beside a whole `signoff run --release`).
+  the placed database; CI at `15a1f1c` passed from a fresh clone with an empty home folder in 20 minutes,
+  beside the synthesis and placement of a release run (22 minutes at `46487ec`, 28 at `793bf11` beside a whole
+  `signoff run --release`).
 - The leaf clock pass of global routing has a guard: `make check-clock-leaf-layers`, one of `make check-own`,
   fails when M1 to M3 carry more than half of the leaf clock wire. It read 21.1% on the build of `558b5c7`
   and 80.6% (fail) on the release build of `c4099ed`, before the pass (`runs/clock_leaf_layers_check.rst`).
@@ -117,8 +118,8 @@ an SRAM is an estimate.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
-- **CI time.** CI took 22 minutes at `46487ec` (beside a placement) and 28 at `793bf11` (beside a sign-off
-  run), against the 20 minutes that it aims at; the bench and the flow through global placement now run side by side, and global placement alone takes
+- **CI time.** CI took 20 minutes at `15a1f1c` and 22 at `46487ec` (each beside a placement) and 28 at
+  `793bf11` (beside a sign-off run), against the 20 minutes that it aims at, so it has no margin; the bench and the flow through global placement now run side by side, and global placement alone takes
   about ten minutes.
 - **Clock slew margin.** The worst clock pin reads 57.8 ps at TT against 60, 2.2 ps of margin, on history
   bank 1's gated leaf.
