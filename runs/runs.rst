@@ -189,3 +189,12 @@ area, standard cells and macros, with its utilization of the core.
      - 0 router violations; DRC passes in sign-off
      - 13,757 cells after routing (sign-off)
      - ``leaf_clock_layers.rst``; TT clock slew 57.8 ps (was 79.6)
+   * - ``4dee4c6``, release run from an empty build folder
+     - ``make signoff``: GDS, views, own checks, scan shift, mutant proofs, model and abutment checks, whole ``signoff run --record``
+     - +5.2 (sign-off); -25.6 before the ECO (extracted)
+     - 0
+     - +4.0 at FF (sign-off)
+     - 0 (global route)
+     - 0 router violations; DRC passes in sign-off
+     - 13,757 cells after routing (sign-off)
+     - ``release_4dee4c6.rst``; SIGNOFF PASS, 28 passed; same figures as ``558b5c7``

@@ -6,29 +6,27 @@ that sample and its history, weights them with the active coefficient set and ha
 interface a fixed 39 clocks later. It is hardened as an arrayable ASAP7 macro with five SRAM macros, and eight
 copies sit in a row on the chip with the capture bus running straight through them.
 
-![Routed layout of 558b5c7, M3 to M7 and the M9 straps](runs/layout_558b5c7.png)
+![Routed layout of 558b5c7 and 4dee4c6, M3 to M7 and the M9 straps](runs/layout_558b5c7.png)
 
 *Routed layout of `558b5c7` (216.27 x 144.18 um), M3 red, M4 green, M5 gold, M6 purple, M7 cyan, M9 supply
 straps outlined. The three history banks stand in the middle band and the two set-store banks at the
-north-east. Made by `flow/picture/layout_picture.py` from the final GDS of the run at `558b5c7`.*
+north-east. Made by `flow/picture/layout_picture.py` from the final GDS of the run at `558b5c7`; the release
+run at `4dee4c6` gives the same file.*
 
-**Status: SIGNOFF PASS at `558b5c7`, on a build that reused the release run's first stages.** `make signoff`
-at `c4099ed`, started on a new machine with an empty build folder, built the full-size block (107,488
-synthesized cells, 122,237 placed, five SRAMs) to the GDS at the specification's clock. At `558b5c7` global
-routing routes the leaf clock nets again on M4 to M7, which closed the last miss (clock slew at TT, 79.6 ps
-against 60, now 57.8). `make` ran global routing and every later stage again on the release build of
-`c4099ed`, whose synthesis, floorplan, placement and tree step have the same inputs, and the whole
-`signoff run --record` on the result ended `SIGNOFF PASS halfmoon_dpd: 28 passed`; `signoff run --release` on
-the same build ended `SIGNOFF PASS halfmoon_dpd: 29 passed`. A release run from an empty build folder at
-`558b5c7` was not made; it is listed below.
+**Status: SIGNOFF PASS at `4dee4c6`, from an empty build folder.** `make signoff` at `4dee4c6`, in a fresh
+clone on a machine that held no earlier build, built the full-size block (107,488 synthesized cells, 122,237
+placed, five SRAMs) to the GDS at the specification's clock in 4 h 6 min, then ran the views, the project's own
+checks, the scan shift, the mutant proofs, the model and abutment checks and the whole `signoff run --record`,
+which ended `SIGNOFF PASS halfmoon_dpd: 28 passed`; the run took 5 h 8 min and `make` exited 0
+(`runs/release_4dee4c6.rst`). Its figures are those of the run at `558b5c7`, value for value, and its layout
+picture is the same file: the flow repeats exactly at eight threads. `signoff run --release` passed on the
+build of `558b5c7` (29 passed) and was not run on this one.
 
 ## Targets and results
 
-Figures are from the run at `558b5c7` (`runs/leaf_clock_layers.rst`): the release build of `c4099ed`
-(`runs/routed_c4099ed.rst`) through the tree step, whose stages have the same inputs at both commits, then
-global and detailed routing, fill, the timing ECO, the GDS, the views, the project's own checks that
-`make signoff` runs, and the whole `signoff run --record` on the result, whose figures are in
-`runs/signoff.csv`. The commits after `558b5c7` change only CI, the README, `doc/plan.rst`, `runs/` and `signoff/pending`.
+Figures are from the release run at `4dee4c6` (`runs/release_4dee4c6.rst`), `make signoff` from an empty
+build folder, and its `signoff run --record`, whose figures are in `runs/signoff.csv`; they equal those of the
+run at `558b5c7` (`runs/leaf_clock_layers.rst`). The commits after `4dee4c6` change only the README and `runs/`.
 SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every figure through
 an SRAM is an estimate.
 
@@ -55,13 +53,10 @@ an SRAM is an estimate.
 
 ## Closed
 
-- `make signoff` builds the block from the committed files alone: the release run at `c4099ed` started with an
-  empty build folder on a new machine and reached the GDS, the views, the own checks, the scan shift, the
-  mutant proofs and the model and abutment checks in about 5 h 20 min. Its last step, `signoff run`, was stopped
-  and replaced by the whole `signoff run --record` of the same configuration on the same database, started
-  beside it. At `558b5c7`, `make signoff` on that build ran global routing and every later stage again up to
-  the GDS, and the steps after it ran as separate commands side by side (`runs/leaf_clock_layers.rst`); a
-  release run from an empty build folder at `558b5c7` was not made.
+- `make signoff` builds the block from the committed files alone: the release run at `4dee4c6` started with an
+  empty build folder in a fresh clone on a machine with no earlier build, and every part of it passed,
+  `signoff run --record` included (`runs/release_4dee4c6.rst`). The earlier release run at `c4099ed`
+  (`runs/routed_c4099ed.rst`) had reached the GDS and every step before sign-off the same way.
 - Clock slew at the registers at TT: 57.8 ps against 60, no pin over (`signoff` clocks; 79.6 ps on 81 pins at
   `d48a1ad`). The global router keeps only clock nets without register sinks on the clock layers, so the leaf
   nets ran on M2 and M3. Global routing now routes the 277 leaf nets again with the signal layers narrowed to
@@ -78,10 +73,12 @@ an SRAM is an estimate.
   earlier (`runs/clock_eco.rst`).
 - Data slew and capacitance: slew repair on the global routes (`flow/global_route_repair.tcl`) and the ECO's
   slew pass leave no pin over its limit, and the scan outputs have their port buffers (`signoff` electrical).
-- The whole `signoff run --record` at `558b5c7` passes every check: lock, clocks, design, size, placement, grid,
+- The whole `signoff run --record` at `4dee4c6` (and before it at `558b5c7`) passes every check: lock, clocks, design, size, placement, grid,
   structure, coverage, crossings, bench, mutants, equivalence with the synthesized netlist, the RTL match,
   macros, electrical, parasitics, slack, corners, LVS, power, gate-level simulation, constrained, SDC, IR drop,
-  routing (0 opens, shorts or violations, nothing above M7), DRC (258 rules), exceptions and goals.
+  routing (0 opens, shorts or violations, nothing above M7), DRC (258 rules; the deck runs on 66 of the die's
+  330 windows that `signoff` draws, and 48,810 markers in 15 rules that stock cells break too are not judged),
+  exceptions and goals.
 - Clock skew of both clocks, and the insertion delay of both, at SS and FF (own check, final extraction). The
   port registers sit near their clock's mean arrival (`signoff` clocks).
 - The Liberty models of each corner, with an early companion for the clock-to-output minimum, match the routed
@@ -108,11 +105,9 @@ an SRAM is an estimate.
 
 ## Open items
 
-- **No release run from an empty build folder at `558b5c7`.** The signed-off run reused the release build of
-  `c4099ed` through the tree step; `make signoff` from empty at `558b5c7` takes about five hours and was not
-  made in the time left.
-- **Detailed routing time**: 155 minutes and 34.4 GB at eight threads in the release run (150 minutes and
-  33.2 GB at `558b5c7`), against 76 minutes on `6a48255`, so a release run takes about five hours. The cause
+- **Detailed routing time**: 139 minutes and 34.4 GB at eight threads in the release run at `4dee4c6` (155
+  minutes at `c4099ed`, 150 at `558b5c7`), against 76 minutes on `6a48255`, so a release run takes about five
+  hours. The cause
   was not traced. The detailed router does not
   keep the wires of a routed block either: routing 33 changed nets again took as long as the first routing.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
