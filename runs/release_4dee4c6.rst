@@ -100,11 +100,14 @@ exactly at eight threads: the first two detailed routing passes ended with
 the same violation counts as at ``558b5c7``, and the ECO printed the same
 slacks.
 
-Not done
-========
+After the run, and not done
+===========================
 
-* ``signoff run --release`` was not run on this build; it ran on the build of
-  ``558b5c7`` (29 passed).
+* Checks run afterwards on this build, each with a folder of its own:
+  ``signoff run --release`` ended ``SIGNOFF PASS halfmoon_dpd: 29 passed``,
+  and ``signoff run --only drc`` with ``--seed 2`` and ``--seed 3`` passed
+  (0 violations) on two further draws of 66 of the die's 330 windows; the
+  draws may overlap, so at most 198 windows were read, not all 330.
 * Detailed routing took 139 minutes against 150 at ``558b5c7`` on another
   machine of the same kind; the cause of its growth since ``6a48255`` (76
   minutes) is still not traced.

@@ -19,8 +19,8 @@ placed, five SRAMs) to the GDS at the specification's clock in 4 h 6 min, then r
 checks, the scan shift, the mutant proofs, the model and abutment checks and the whole `signoff run --record`,
 which ended `SIGNOFF PASS halfmoon_dpd: 28 passed`; the run took 5 h 8 min and `make` exited 0
 (`runs/release_4dee4c6.rst`). Its figures are those of the run at `558b5c7`, value for value, and its layout
-picture is the same file: the flow repeats exactly at eight threads. `signoff run --release` passed on the
-build of `558b5c7` (29 passed) and was not run on this one.
+picture is the same file: the flow repeats exactly at eight threads. `signoff run --release` on the same
+build then ended `SIGNOFF PASS halfmoon_dpd: 29 passed`.
 
 ## Targets and results
 
@@ -77,7 +77,8 @@ an SRAM is an estimate.
   structure, coverage, crossings, bench, mutants, equivalence with the synthesized netlist, the RTL match,
   macros, electrical, parasitics, slack, corners, LVS, power, gate-level simulation, constrained, SDC, IR drop,
   routing (0 opens, shorts or violations, nothing above M7), DRC (258 rules; the deck runs on 66 of the die's
-  330 windows that `signoff` draws, and 48,810 markers in 15 rules that stock cells break too are not judged),
+  330 windows that `signoff` draws, two further draws (`--seed 2` and `3`) passed too, and markers in the 15
+  rules that stock cells break too, 48,810 in the first draw, are not judged),
   exceptions and goals.
 - Clock skew of both clocks, and the insertion delay of both, at SS and FF (own check, final extraction). The
   port registers sit near their clock's mean arrival (`signoff` clocks).
