@@ -80,8 +80,14 @@ route: $(RESULTS)/5_2_route.odb
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	@$(STAMP) route $@ $< 'DONT_USE_CELLS=$(DONT_USE)' 'SKIP_INCREMENTAL_REPAIR=1'
 
+# The detailed router takes 14 threads. It wrote the same database, byte for byte, at 14 threads as at eight, in
+# 94 minutes instead of 139, and its memory (about 35 GB) hardly depends on the thread count
+# (runs/routing_threads.rst).
+ROUTE_THREADS = 14
+
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route
-	$(ORFS) do-5_1_grt do-5_2_route SKIP_INCREMENTAL_REPAIR=1
+	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route SKIP_INCREMENTAL_REPAIR=1
 
 # Fill, after detailed routing
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb

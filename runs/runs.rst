@@ -198,3 +198,12 @@ area, standard cells and macros, with its utilization of the core.
      - 0 router violations; DRC passes in sign-off
      - 13,757 cells after routing (sign-off)
      - ``release_4dee4c6.rst``; SIGNOFF PASS, 28 passed; same figures as ``558b5c7``
+   * - detailed route of the release build of ``4dee4c6`` at 4 and 14 threads
+     - detailed route (at four threads the first pass only)
+     - unchanged (same routed database at 14 threads)
+     - unchanged
+     - unchanged
+     - 0 (global route of the release run)
+     - 22,504 after the first pass at 4, 8 and 14 threads; 0 at the end at 14
+     - unchanged
+     - ``routing_threads.rst``; 94.2 min at 14 threads against 138.8 at eight

@@ -26,7 +26,9 @@ build then ended `SIGNOFF PASS halfmoon_dpd: 29 passed`.
 
 Figures are from the release run at `4dee4c6` (`runs/release_4dee4c6.rst`), `make signoff` from an empty
 build folder, and its `signoff run --record`, whose figures are in `runs/signoff.csv`; they equal those of the
-run at `558b5c7` (`runs/leaf_clock_layers.rst`). The commits after `4dee4c6` change only the README and `runs/`.
+run at `558b5c7` (`runs/leaf_clock_layers.rst`). The commits after `4dee4c6` change the README, `runs/` and the
+detailed router's thread count, from eight to 14, which gave the same routed database byte for byte
+(`runs/routing_threads.rst`).
 SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every figure through
 an SRAM is an estimate.
 
@@ -106,21 +108,23 @@ an SRAM is an estimate.
 
 ## Open items
 
-- **Detailed routing time**: 139 minutes and 34.4 GB at eight threads in the release run at `4dee4c6` (155
-  minutes at `c4099ed`, 150 at `558b5c7`), against 76 minutes on `6a48255`, so a release run takes about five
-  hours. The cause
-  was not traced. The detailed router does not
-  keep the wires of a routed block either: routing 33 changed nets again took as long as the first routing.
+- **Detailed routing time**: 139 minutes at eight threads in the release run at `4dee4c6` (155 at `c4099ed`,
+  150 at `558b5c7`), against 76 minutes on `6a48255`. The router now takes 14 threads, which gave the same routed
+  database in 94 minutes, so a release run should take about 4 h 25 min instead of 5 h 8 min; a whole release run
+  with it has not been made (`runs/routing_threads.rst`). The detailed router does not keep the wires of a routed
+  block either: routing 33 changed nets again took as long as the first routing.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
-- **CI time.** CI took 20 minutes at `15a1f1c` and 22 at `46487ec` (each beside a placement) and 28 at
-  `793bf11` (beside a sign-off run), against the 20 minutes that it aims at, so it has no margin; the bench and the flow through global placement now run side by side, and global placement alone takes
+- **CI time.** CI took 20 minutes at `15a1f1c` and 22 at `46487ec` (each beside a placement), 28 at
+  `793bf11` (beside a sign-off run) and 1,194 s on the landing of `66cd552`, against the 20 minutes that it aims
+  at, so it has no margin; the bench and the flow through global placement now run side by side, and global placement alone takes
   about ten minutes.
 - **Clock slew margin.** The worst clock pin reads 57.8 ps at TT against 60, 2.2 ps of margin, on history
   bank 1's gated leaf.
-- **Detailed routing needs 34 GB** at eight threads, so two routing runs can't share the machine
-  (`runs/routing_memory.rst`).
+- **Detailed routing needs about 35 GB**, and hardly less at fewer threads (29.6 GB in the first pass at four,
+  31.0 at eight), so two routing runs can't share the machine (`runs/routing_memory.rst`,
+  `runs/routing_threads.rst`). What the router keeps was not traced.
 - **Stream source through a reset.** A source that keeps TVALID high through a reset of this block alone sets
   the frame phase by the sample that it held, so its latency from TVALID depends on when the reset ended. The
   specification asks the source to start after the reset.
