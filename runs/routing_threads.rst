@@ -79,6 +79,53 @@ The first pass gains least from more threads (1.35 times faster at 14 than
 at eight), the second and third most (1.63 and 1.73). The step took 94.2
 instead of 138.8 minutes, which takes about 45 minutes off a release run.
 
+Against the route of ``6a48255``
+================================
+
+The route of ``6a48255`` took 76 minutes at eight threads on the machine of
+that day (``routed_6a48255.rst``). We rebuilt ``6a48255`` here from its own
+commit up to global routing, which gave the same figures as that day's run
+(WNS -77.26 ps, TNS -34,278 ps, overflow 0), and routed it at eight threads
+with nothing else on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eight threads, this machine
+     - ``6a48255``
+     - ``4dee4c6`` (release run)
+   * - pin access
+     - 11.2 min
+     - 9.1 min
+   * - first pass
+     - 29.0 min, 23,269 violations
+     - 31.7 min, 22,504 violations
+   * - second pass
+     - 31.6 min, 3,395 violations
+     - 47.1 min, 3,551 violations
+   * - third pass
+     - 20.3 min, 2,545 violations
+     - 28.2 min, 2,581 violations
+   * - elapsed at the end of the third pass
+     - 93.8 min (the run ended there, by its iteration limit)
+     - 116.7 min
+   * - whole step
+     - 76 min on the earlier machine
+     - 138.8 min
+
+On this machine the route of ``6a48255`` had taken 93.8 minutes for three of
+its passes, against 76 minutes for all of them on the earlier machine. This
+machine (15 cores of a 2.0 GHz Xeon) is therefore at least 1.23 times
+slower on the same database, and about 1.5 times if the last five passes
+take as long here as they took for ``4dee4c6`` (22 minutes, so about 116
+minutes in all). Of the growth from 76 to 139 minutes, about 40 minutes are
+then the machine and about 23 the design: on the same machine the second
+pass of ``4dee4c6`` took 15.5 minutes longer than that of ``6a48255`` and
+the third 7.9 minutes longer, with about the same number of violations. The commits between them added
+the scan output buffers, the slew repair on the global routes and the leaf
+clock nets on M4 to M7; which of these makes those passes slower was not
+traced.
+
 Change
 ======
 

@@ -207,3 +207,12 @@ area, standard cells and macros, with its utilization of the core.
      - 22,504 after the first pass at 4, 8 and 14 threads; 0 at the end at 14
      - unchanged
      - ``routing_threads.rst``; 94.2 min at 14 threads against 138.8 at eight
+   * - ``6a48255`` rebuilt on this machine, for the routing time
+     - global route; detailed route of three passes at eight threads
+     - -77.3 (global route, as on the earlier machine)
+     - -34,278 (global route)
+     - not read
+     - 0
+     - 23,269, 3,395 and 2,545 after the three passes
+     - not read
+     - ``routing_threads.rst``; 93.8 min for three passes, against 76 min for the whole route on the earlier machine

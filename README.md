@@ -109,10 +109,13 @@ an SRAM is an estimate.
 ## Open items
 
 - **Detailed routing time**: 139 minutes at eight threads in the release run at `4dee4c6` (155 at `c4099ed`,
-  150 at `558b5c7`), against 76 minutes on `6a48255`. The router now takes 14 threads, which gave the same routed
-  database in 94 minutes, so a release run should take about 4 h 25 min instead of 5 h 8 min; a whole release run
-  with it has not been made (`runs/routing_threads.rst`). The detailed router does not keep the wires of a routed
-  block either: routing 33 changed nets again took as long as the first routing.
+  150 at `558b5c7`), against 76 minutes on `6a48255` on an earlier machine. Rebuilt and routed here, `6a48255`
+  took 94 minutes for three of its eight passes, so about 40 minutes of the growth are this machine and about 23
+  the design, whose second and third passes take longer; which change slowed them was not traced. The router now
+  takes 14 threads, which gave the same routed database in 94 minutes, so a release run should take about
+  4 h 25 min instead of 5 h 8 min; a whole release run with it has not been made (`runs/routing_threads.rst`).
+  The detailed router does not keep the wires of a routed block either: routing 33 changed nets again took as
+  long as the first routing.
 - **Cell count.** 107,488 synthesized and 122,237 placed cells against the plan's 50,000. `SLOTS` is at its
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
