@@ -26,9 +26,9 @@ build then ended `SIGNOFF PASS halfmoon_dpd: 29 passed`.
 
 Figures are from the release run at `4dee4c6` (`runs/release_4dee4c6.rst`), `make signoff` from an empty
 build folder, and its `signoff run --record`, whose figures are in `runs/signoff.csv`; they equal those of the
-run at `558b5c7` (`runs/leaf_clock_layers.rst`). The commits after `4dee4c6` change the README, `runs/` and the
-detailed router's thread count, from eight to 14, which gave the same routed database byte for byte
-(`runs/routing_threads.rst`).
+run at `558b5c7` (`runs/leaf_clock_layers.rst`). The commits after `4dee4c6` change the README, `runs/`, the
+packages that CI installs and the detailed router's thread count, from eight to 14, which gave the same routed
+database byte for byte (`runs/routing_threads.rst`).
 SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every figure through
 an SRAM is an estimate.
 
@@ -89,9 +89,9 @@ an SRAM is an estimate.
   hold on them at SS and FF (`make check-models check-abutment`; `runs/model_match_min.rst`).
 - The scan shift simulation passes all eight chains of the final netlist (789 or 790 flops each).
 - The floorplan and scan check (`flow/floorplan/check_floorplan.tcl`) and `signoff run --early` pass in CI on
-  the placed database; CI at `15a1f1c` passed from a fresh clone with an empty home folder in 20 minutes,
-  beside the synthesis and placement of a release run (22 minutes at `46487ec`, 28 at `793bf11` beside a whole
-  `signoff run --release`).
+  the placed database; CI at `2f7075e` passed from a fresh clone with an empty home folder and only the system's
+  PATH in 920 s, alone on the machine (20 minutes at `15a1f1c` beside the synthesis and placement of a release
+  run, 28 at `793bf11` beside a whole `signoff run --release`).
 - The leaf clock pass of global routing has a guard: `make check-clock-leaf-layers`, one of `make check-own`,
   fails when M1 to M3 carry more than half of the leaf clock wire. It read 21.1% on the build of `558b5c7`
   and 80.6% (fail) on the release build of `c4099ed`, before the pass (`runs/clock_leaf_layers_check.rst`).
@@ -120,8 +120,8 @@ an SRAM is an estimate.
   least allowed value, 8. The plan underestimated the multiplies: an 18 by 9 product that meets the clock
   takes about 3,400 cells here (`runs/trial_synthesis.rst`).
 - **CI time.** CI took 20 minutes at `15a1f1c` and 22 at `46487ec` (each beside a placement), 28 at
-  `793bf11` (beside a sign-off run) and 1,194 s on the landing of `66cd552`, against the 20 minutes that it aims
-  at, so it has no margin; the bench and the flow through global placement now run side by side, and global placement alone takes
+  `793bf11` (beside a sign-off run), 1,194 s on the landing of `66cd552` and 920 s alone at `2f7075e`, against
+  the 20 minutes that it aims at, so it has little margin when another run shares the machine; the bench and the flow through global placement now run side by side, and global placement alone takes
   about ten minutes.
 - **Clock slew margin.** The worst clock pin reads 57.8 ps at TT against 60, 2.2 ps of margin, on history
   bank 1's gated leaf.
