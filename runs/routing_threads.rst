@@ -4,10 +4,13 @@ Detailed routing at 4, 8 and 14 threads
 
 Detailed routing was the longest stage of the release run at ``4dee4c6``
 (139 minutes of its 5 h 8 min, peak 33.6 GB at eight threads). We ran the
-router again on that run's own global-route database (``5_1_grt.odb`` of
-``build_rel``), with nothing else on the machine, to see how its time and
-memory depend on the thread count. Each run is the flow's ``do-5_2_route``
-step with the release run's settings, in a work folder of its own.
+router again on that run's own global-route database (its ``5_1_grt.odb``)
+to see how its time and memory depend on the thread count. Each run is the
+flow's ``do-5_2_route`` step with the release run's settings, in a work
+folder of its own. The run at 14 threads had the machine to itself. The one
+at four shared it with the clock tree and global routing of the rebuild of
+``6a48255`` below (eight threads, 12 of the 15 cores in all), so its times
+may read a little long.
 
 Results
 =======
