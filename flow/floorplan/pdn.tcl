@@ -32,8 +32,10 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -starts_wi
 # M6 straps come in VDD-VSS pairs every 5.4 um. A VDD-VSS pair of M8 straps
 # fills each gap between them, 0.24 um clear of the M6 pairs, so that the M6
 # landing of a stacked M5 to M8 via never meets an M6 strap. With M8 every
-# 5.4 um and M9 every 10.8 um, no M5 strap carries current further than
-# 2.7 um.
+# 5.4 um and M9 asked for every 10.8 um, no M5 strap carries current further
+# than 2.7 um. In the layout of release 1.0 the M9 straps stand 10.88 um
+# apart (read from its abstract); where pdngen's 0.08 um comes from is not
+# traced.
 set m6_pitch 5.4
 set m6_offset 0.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -starts_with POWER \
