@@ -123,6 +123,49 @@ $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 
+# Release 1.1: the ECO of the clock allowance on the final database of 1.0
+# Hold buffers on the paths between clk and aclk (eco/eco.tcl), in a flow variant of its own, whose final stage
+# writes the GDS, netlist and extraction as the 1.0 flow does. The release's views and checks are made from it.
+ECO_VARIANT = eco1
+ECO_RESULTS = $(WORK)/results/asap7/halfmoon_dpd/$(ECO_VARIANT)
+ECO_SDC = constraints/halfmoon_dpd_flow.sdc eco/clock_allowance.sdc
+ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+# The ECO's detailed routing takes as many threads as the flow's.
+ECO_THREADS = $(ROUTE_THREADS)
+ECO_DIR = build/eco1
+
+.PHONY: eco1 crossings
+eco1: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/eco1: $(RESULTS)/6_final.gds FORCE
+	@$(STAMP) eco1 $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef eco/eco.tcl $(ECO_SDC) \
+		constraints/halfmoon_dpd_func.sdc flow/global_route_layers.tcl 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco1
+	$(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_crossings \
+		ECO_START=$(abspath $(RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) ECO_SDC='$(ECO_SDC)'
+
+$(STAMPS)/eco1_final: $(ECO_RESULTS)/5_route.odb FORCE
+	@$(STAMP) eco1_final $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco1_final
+	$(ORFS_ECO) do-finish do-gds
+
+# Paths between the two clocks with the allowance, on 1.0 and on the ECO, in func and shift mode at SS and FF
+crossings: $(ECO_DIR)/crossings_before/summary.rst $(ECO_DIR)/crossings_after/summary.rst
+
+$(ECO_DIR)/crossings_before/summary.rst: $(RESULTS)/6_final.gds eco/crossings.sh eco/crossings.tcl \
+		eco/crossings_summary.py eco/clock_allowance.sdc
+	eco/crossings.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(@D)
+
+$(ECO_DIR)/crossings_after/summary.rst: $(ECO_RESULTS)/6_final.gds eco/crossings.sh eco/crossings.tcl \
+		eco/crossings_summary.py eco/clock_allowance.sdc
+	eco/crossings.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(@D)
+
+# Derivation of the allowance (Halfmoon-DPD specification, Clocking)
+$(ECO_DIR)/allowance.txt: eco/allowance.sh eco/allowance.tcl
+	eco/allowance.sh $(@D)/allowance
+
 # Floorplan picture for the README, from the final database
 PYTHON_EXE ?= /opt/eda/bin/python3
 COMMIT = $(shell git rev-parse --short=7 HEAD)

@@ -60,35 +60,9 @@ foreach sram {fakeram_256x128 fakeregfile_128x64} {
 }
 
 # Block
-# The kit's clock gates make their falling output edge conditional on ENA or SE. With scan_en held at 1 by case
-# analysis, OpenSTA then passes no clock through them and leaves 1,446 scan inputs unconstrained in shift mode.
-# The sequential libraries are read from copies without that condition, which every mode of the block meets.
-set copies [file join $views handoff_constraints libraries_[pid]]
-file mkdir $copies
-set conditions 0
-foreach library $::env(VIEW_LIBS) {
-    if {![string match *_SEQ_* [file tail $library]]} {
-        read_liberty $library
-        continue
-    }
-    set library_file [open $library rb]
-    set text [read $library_file]
-    close $library_file
-    if {[string match *.gz $library]} {
-        set text [zlib gunzip $text]
-    }
-    set count [regsub -all {(timing_type : combinational_fall;)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    incr conditions $count
-    set copy [file join $copies [regsub {\.gz$} [file tail $library] {}]]
-    set library_file [open $copy wb]
-    puts -nonewline $library_file $text
-    close $library_file
-    read_liberty $copy
-    file delete $copy
-}
-file delete $copies
-if {$conditions == 0} {
-    fail "no sequential library has the clock gates' conditional falling arc"
+source [file join [file dirname [info script]] corner_libraries.tcl]
+if {[catch {read_corner_libraries $::env(VIEW_LIBS) [file join $views handoff_constraints]} message]} {
+    fail $message
 }
 puts "$label: libraries read"
 read_verilog $views/halfmoon_dpd.v
