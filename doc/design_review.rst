@@ -217,3 +217,19 @@ run. Bench runs are named by their plusargs in ``design.json``.
      - ``test=core_reset``: ``rst_n`` after one swap and during a swap, then
        ``STATUS`` and a reload of the set from bank 0, checked against the
        model
+   * - S7
+     - The hand-off of release 1.0 asked the chip to hold ``clk`` and
+       ``aclk`` within 3 ps at each instance, since paths between the two
+       clocks were timed with both at their pins together and the worst hold
+       slack was 3.0 ps at FF. ``aclk`` comes from a divider outside the
+       block and reaches each instance through branches that ``clk`` does not
+       share, so its arrival moves by tens of picoseconds with the divider
+       and the OCV of those branches. With a 65 ps allowance, 163 endpoints
+       of 1.0 fail hold at FF by up to 62 ps.
+     - serious
+     - An allowance of 65 ps each way, derived in the specification
+       (Clocking) and added to the inter-clock uncertainty of both modes,
+       and a hold-buffer ECO on the 1.0 database. Open: the first ECO round
+       leaves 5 endpoints at -2.1 ps.
+     - ``runs/eco_clock_allowance.rst``: crossings of 1.0 and of the ECO by
+       direction and kind, and the sign-off run of the ECO's database

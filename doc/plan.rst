@@ -519,6 +519,23 @@ arrival up to that of ``clk``, because paths between the two see any
 difference as skew. The SRAM clock pins hang on leaves of the register tree,
 near each macro, so the SRAMs are clocked with the registers around them.
 
+``aclk`` may arrive up to 65 ps before or after ``clk`` at an instance's pins
+(release 1.1, not yet released). The chip divides ``aclk`` from ``clk`` in one
+flip-flop and sends both along the row in branches that they don't share. A
+model of that (``eco/allowance.tcl``) takes a DFFHQNx2 divider at the middle of
+the row and, for each clock, 865 um of M7 to the outer end of the row (four
+instance widths of 216.27 um) in five segments, each driven by a BUFx16f, into
+the block's own BUFx16f clock pin buffer; the chip balances the divider's
+clock-to-output with BUFx2 stages in the ``clk`` branch at TT (four of them),
+and every cell and wire of both branches takes 5% OCV, early and late. Timed in
+OpenSTA (``eco/allowance.sh``), ``aclk`` then arrives up to 59.7 ps after and
+63.8 ps before ``clk`` at SS, and 37.7 ps after and 42.2 ps before at FF; the
+divider's clock-to-output is 82.6 ps at SS, 56.8 at TT and 41.6 at FF. The
+largest figure, rounded up to 5 ps, is the allowance. The constraints of both
+modes add it to the 27 ps setup and 10 ps hold uncertainty on the paths between
+the two clocks only (``eco/clock_allowance.sdc``). Release 1.0 is timed with
+both clocks at their pins together, and asks the chip for that within 3 ps.
+
 The trees are held to 350 ps of insertion delay and 80 ps of skew at the slow
 corner, so that the eight instances of the row balance without tuning, and the
 port registers to 45 ps of their clock's mean arrival.

@@ -22,6 +22,16 @@ after 4 h 28 min (`runs/release_47d7294.rst`). `lock` reads N/A in that clone, w
 locked limits; in a working copy beside them it passes. `signoff run --release` on the same build, from a working copy beside the locked limits, then ended
 `SIGNOFF PASS halfmoon_dpd: 29 passed`, `lock` and `record` included.
 
+**Release 1.1 (open): a clock allowance between `clk` and `aclk`.** The specification (Clocking) now derives
+how far `aclk` may arrive before or after `clk` at an instance's pins from the chip's divider and unshared
+branches with 5% OCV: 65 ps each way (`eco/allowance.sh`). Timed with it (`eco/clock_allowance.sdc`), the 1.0
+database fails hold at FF on 163 endpoints between the clocks, by up to 62 ps, and none fails setup. The first
+round of the hold-buffer ECO on the 1.0 database (`eco/eco.tcl`, 277 buffers by the resizer's count, routed with
+no violation, every 1.0 cell in place) leaves 5 endpoints at -2.1 ps at FF, so `signoff run
+signoff/halfmoon_dpd_eco1.toml` fails `slack` (frozen passes), and 1.1 is not released
+(`runs/eco_clock_allowance.rst`, rebuild of 1.0 at `a3a9da4`, ECO files of `f753495`). Until it is, the hand-off
+below is 1.0's, with its 3 ps rule.
+
 ## Hand-off
 
 `make views` writes the hand-off into `build/views` from the final database, and `make signoff` checks it.
@@ -165,7 +175,11 @@ so the shorter route here is mostly the thread count.
 - **Clock insertion delay** still needs the ECO's SLVT clock pass. Holding the 28 clock gates out of the tree and
   hanging them on the register tree, as the SRAM clock pins are, was not built.
 - **`clk` and `aclk` at each instance** must arrive within 4 ps of each other, the block's worst hold slack on
-  paths between the two clocks (`doc/integration.rst`, Clocks). That allowance was not widened.
+  paths between the two clocks (`doc/integration.rst`, Clocks). Release 1.1 widens it to 65 ps and is open: its
+  first ECO round leaves 5 hold misses at FF, worst -2.1 ps (`runs/eco_clock_allowance.rst`). The next round
+  needs a hold margin that covers the 4.5 ps by which the extraction of the new buffers' routes came out faster
+  than the resizer's estimate, or `insert_buffer` on the five endpoints; `make eco1` and `make crossings` have not
+  yet run as rules. The ECO's own `make views`, checks and release run are not written or run.
 - **Clock slew margin** at TT: 59.6 ps against 60, 0.4 ps of margin (2.2 ps at `4dee4c6`), on a set-store register that is also the latest `clk` sink. Why the route moved it was not traced.
 - **The hand-off constraints need the kit's sequential libraries read without the clock gates' condition**
   `(ENA) + (!ENA * SE)`, as `checks/handoff_constraints.tcl` does, or OpenSTA leaves 1,446 scan inputs
