@@ -184,5 +184,8 @@ Not run
   as rules: the ECO and its final stage were run with the same ORFS commands by hand.
 - ``make check-handoff-constraints`` after its library reader moved into ``checks/corner_libraries.tcl``; the
   reader itself ran in all eight crossing sessions above.
-- The rest of the sign-off run's verdict: at the time of writing it had passed every check but ``slack`` through
-  ``sdc`` and was running ``drc``.
+
+The sign-off run's verdict line was
+``SIGNOFF FAIL halfmoon_dpd_eco1 (not signed off): 27 passed; failed: slack, record; not applicable: lock,
+antenna, rebuilt, levels, faults``. ``record`` failed because it was run without ``--record``, so
+``runs/signoff.csv`` has no figures for this configuration.
