@@ -128,7 +128,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 # writes the GDS, netlist and extraction as the 1.0 flow does. The release's views and checks are made from it.
 ECO_VARIANT = eco1
 ECO_RESULTS = $(WORK)/results/asap7/halfmoon_dpd/$(ECO_VARIANT)
-ECO_SDC = constraints/halfmoon_dpd_flow.sdc eco/clock_allowance.sdc
+ECO_ALLOWANCE_SDC = eco/clock_allowance.sdc
+ECO_SDC = constraints/halfmoon_dpd_flow.sdc $(ECO_ALLOWANCE_SDC)
+ECO_HOLD_TARGET_SDC = eco/hold_repair_target.sdc
 ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 # The ECO's detailed routing takes as many threads as the flow's.
 ECO_THREADS = $(ROUTE_THREADS)
@@ -139,11 +141,12 @@ eco1: $(ECO_RESULTS)/6_final.gds
 
 $(STAMPS)/eco1: $(RESULTS)/6_final.gds FORCE
 	@$(STAMP) eco1 $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef eco/eco.tcl $(ECO_SDC) \
-		constraints/halfmoon_dpd_func.sdc flow/global_route_layers.tcl 'DONT_USE_CELLS=$(DONT_USE)'
+		$(ECO_HOLD_TARGET_SDC) constraints/halfmoon_dpd_func.sdc flow/global_route_layers.tcl 'DONT_USE_CELLS=$(DONT_USE)'
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco1
 	$(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_crossings \
-		ECO_START=$(abspath $(RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) ECO_SDC='$(ECO_SDC)'
+		ECO_START=$(abspath $(RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) ECO_SDC='$(ECO_SDC)' \
+		ECO_HOLD_TARGET_SDC=$(ECO_HOLD_TARGET_SDC) ECO_ALLOWANCE_SDC=$(ECO_ALLOWANCE_SDC)
 
 $(STAMPS)/eco1_final: $(ECO_RESULTS)/5_route.odb FORCE
 	@$(STAMP) eco1_final $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
@@ -182,20 +185,25 @@ runs/floorplan_%.png: $(RESULTS)/6_final.odb flow/picture/floorplan_cells.tcl fl
 include flow/views.mk
 
 # Sign-off, after everything else, with the project's own checks beside it
-# Every part runs even when another fails, and any failure fails the target. The sign-off run writes its
-# figures to runs/signoff.csv, and the hand-off constraints are timed against them last.
-signoff: final views
+# Every part runs even when another fails, and any failure fails the target. Release 1.0's database is signed off
+# with its own configuration, and the ECO's database (release 1.1), from which the views and the own checks are
+# made, with the ECO's. Each sign-off run writes its figures to runs/signoff.csv, and the hand-off constraints are
+# timed against the ECO's last.
+signoff: final eco1 views
 	status=0; \
 	$(MAKE) -k check-own || status=1; \
-	checks/scan_shift.sh || status=1; \
+	checks/scan_shift.sh $(VIEW_RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || status=1; \
 	checks/mutant_equivalence/run.sh || status=1; \
 	$(MAKE) -k check-models check-abutment check-lef || status=1; \
+	$(MAKE) crossings || status=1; \
 	signoff run signoff/halfmoon_dpd.toml --record || status=1; \
+	signoff run signoff/halfmoon_dpd_eco1.toml --record || status=1; \
 	$(MAKE) check-handoff-constraints || status=1; \
 	exit $$status
 
 # Own checks of the targets that sign-off doesn't judge, each figure in build/checks/NAME.txt
-# Every one runs even when another fails. They read the databases and build nothing.
+# Every one runs even when another fails. They read the databases and build nothing: the views' database (the
+# ECO's, unless VIEW_SOURCE=base), and for the utilization the floorplan of release 1.0, which the ECO keeps.
 CHECKS = build/checks
 OWN_CHECKS = check-clock-tree check-clock-tree-fast check-clock-leaf-layers check-slvt-share check-utilization
 .PHONY: check-own $(OWN_CHECKS)
@@ -203,26 +211,26 @@ check-own:
 	$(MAKE) -k $(OWN_CHECKS)
 
 check-clock-tree:
-	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 		CHECK_FIGURES=$(CHECKS)/clock_tree.txt
 
 # The specification's targets are at the slow corner. The fast one is held to the same limits.
 check-clock-tree-fast:
-	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
 		CHECK_FIGURES=$(CHECKS)/clock_tree_fast.txt CLOCK_CHECK_CORNER=fast
 
 # Guards the leaf clock pass of global routing, which reports nothing when the router leaves the nets as they were
 check-clock-leaf-layers:
-	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_leaf_layers.tcl RUN_LOG_NAME_STEM=check_clock_leaf_layers \
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/clock_leaf_layers.tcl RUN_LOG_NAME_STEM=check_clock_leaf_layers \
 		CHECK_FIGURES=$(CHECKS)/clock_leaf_layers.txt
 
 check-slvt-share:
-	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/slvt_share.tcl RUN_LOG_NAME_STEM=check_slvt_share \
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/slvt_share.tcl RUN_LOG_NAME_STEM=check_slvt_share \
 		CHECK_FIGURES=$(CHECKS)/slvt_share.txt
 
 check-utilization:
-	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
-		CHECK_FIGURES=$(CHECKS)/utilization.txt
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
+		CHECK_FIGURES=$(CHECKS)/utilization.txt UTILIZATION_CHECK_DB=$(RESULTS)/2_floorplan.odb
 
 # Tests, as CI runs them with make -k -j3 test, so that every part runs and any failure fails the target
 # The bench, coverage and mutants run beside the flow through global placement, so the two sign-off runs

@@ -59,6 +59,66 @@ foreach sram {fakeram_256x128 fakeregfile_128x64} {
     }
 }
 
+# Clock allowance
+# From release 1.1 the paths between clk and aclk carry the allowance of the specification (Clocking) as
+# inter-clock uncertainty. Each such value of the allowance's file must be in the hand-off file, in each direction.
+proc inter_clock_uncertainty {text} {
+    set result {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_clock_uncertainty\s} $line] || ![regexp -- {-(rise_|fall_)?from\s} $line]} {
+            continue
+        }
+        set words [lsearch -all -inline -not -exact [regexp -all -inline {[^][{}\s]+} $line] get_clocks]
+        set from ""
+        set to ""
+        set sides {}
+        set value ""
+        for {set i 1} {$i < [llength $words]} {incr i} {
+            set word [lindex $words $i]
+            switch -- $word {
+                -from { set from [lindex $words [incr i]] }
+                -to { set to [lindex $words [incr i]] }
+                -setup { lappend sides setup }
+                -hold { lappend sides hold }
+                default {
+                    if {![string is double -strict $word] || $value ne ""} {
+                        error "unparsed inter-clock uncertainty: $line"
+                    }
+                    set value $word
+                }
+            }
+        }
+        if {$from eq "" || $to eq "" || $value eq ""} {
+            error "unparsed inter-clock uncertainty: $line"
+        }
+        if {$sides eq ""} {
+            set sides {setup hold}
+        }
+        foreach side $sides {
+            dict set result "$from to $to $side" $value
+        }
+    }
+    return $result
+}
+if {[info exists ::env(HANDOFF_ALLOWANCE)] && $::env(HANDOFF_ALLOWANCE) ne ""} {
+    set allowance_file [open $::env(HANDOFF_ALLOWANCE)]
+    set allowance_text [read $allowance_file]
+    close $allowance_file
+    if {[catch {inter_clock_uncertainty $allowance_text} wanted] || [dict size $wanted] != 4} {
+        fail "$::env(HANDOFF_ALLOWANCE) does not give setup and hold uncertainty in both directions ($wanted)"
+    }
+    if {[catch {inter_clock_uncertainty $text} given]} {
+        fail "$sdc: $given"
+    }
+    dict for {key value} $wanted {
+        if {![dict exists $given $key] || abs([dict get $given $key] - $value) > 1e-3} {
+            fail "$sdc lacks the allowance's inter-clock uncertainty $key $value\
+                ([expr {[dict exists $given $key] ? [dict get $given $key] : "none"}])"
+        }
+    }
+    puts "$label: allowance [join [lmap {key value} $wanted {string cat $key " " $value}] {, }] ps"
+}
+
 # Block
 source [file join [file dirname [info script]] corner_libraries.tcl]
 if {[catch {read_corner_libraries $::env(VIEW_LIBS) [file join $views handoff_constraints]} message]} {

@@ -69,9 +69,15 @@ utl::info FLW 973 "[dict size $start_status] cells of 1.0 without fillers"
 
 # 2. Hold repair
 # The margin of 2 ps takes in only the paths that the allowance made fail: outside them, the worst hold slack of
-# 1.0 at sign-off is 3.0 ps. Setup is kept to no worse than 0 ps.
+# 1.0 at sign-off is 3.0 ps. On the paths between the two clocks the repair aims 8 ps higher still
+# (eco/hold_repair_target.sdc), for the gap between the resizer's estimate and the extraction that the first round
+# measured; the allowance alone is read again afterwards. Setup is kept to no worse than 0 ps.
 global_route -start_incremental
+source $::env(ECO_HOLD_TARGET_SDC)
+report_state "1.0 against the repair target"
 repair_timing -hold -hold_margin 2 -setup_margin 0 -verbose
+report_state "after repair, against the repair target"
+source $::env(ECO_ALLOWANCE_SDC)
 
 set new_cells {}
 foreach inst [$block getInsts] {

@@ -42,12 +42,13 @@ start = "build/flow/results/asap7/halfmoon_dpd/base/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # Targets on the frozen figures, from the 1.0 database timed with the allowance (runs/eco_clock_allowance.rst):
-# 163 endpoints fail hold at FF, by up to 62 ps. At FF a hold buffer of the flow's cells adds about 10 to 15 ps,
-# so the target allows three buffers for each failing endpoint on average. Each buffer splits one net in two,
-# so at most two nets for each buffer are routed again. No cell of 1.0 moves.
+# 163 endpoints fail hold at FF, by up to 62 ps, and the repair aims 10 ps above the allowance on them
+# (eco/hold_repair_target.sdc). At FF a hold buffer of the flow's cells adds about 10 to 15 ps, so the target
+# allows four buffers for each failing endpoint on average (the first round, aiming 2 ps above, added 369 cells).
+# Each buffer splits one net in two, so at most two nets for each buffer are routed again. No cell of 1.0 moves.
 [[goal]]
 figure = "cells_added"
-max = 490
+max = 652
 
 [[goal]]
 figure = "cells_moved"
@@ -55,7 +56,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 980
+max = 1304
 
 # Scan ports and clock drivers in functional mode
 # The scan ports carry nothing while scan_en is low, but the timer still sees the scan flops' SI inputs and the

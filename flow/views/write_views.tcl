@@ -43,7 +43,10 @@ if {[info exists ::env(VIEWS_ARRIVALS)] || [info exists ::env(VIEWS_HANDOFF_SDC)
     read_spef $::env(VIEWS_SPEF)
 
     set ::clock_tree_built 1
-    source $::env(VIEWS_SDC)
+    # A mode's constraints may come as a list: the mode's SDC and, from release 1.1, the clock allowance.
+    foreach sdc $::env(VIEWS_SDC) {
+        source $sdc
+    }
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEWS_SPEF)
 
@@ -86,7 +89,8 @@ if {[info exists ::env(VIEWS_ARRIVALS)] || [info exists ::env(VIEWS_HANDOFF_SDC)
     set constraints [read $sdc_file]
     close $sdc_file
     set header [list "Hand-off constraints of halfmoon_dpd, $::env(VIEWS_HANDOFF_MODE) mode, in ps and fF" \
-        "Written by write_sdc from [file tail $::env(VIEWS_SDC)] on the routed database 6_final.odb," \
+        "Written by write_sdc from [join [lmap sdc $::env(VIEWS_SDC) {file tail $sdc}] { and }] on the routed database" \
+        "[file tail [file dirname $::env(RESULTS_DIR)]]/[file tail $::env(RESULTS_DIR)]/6_final.odb," \
         "with the parasitics of [file tail $::env(VIEWS_SPEF)]." \
         "Port budgets count from the clock arrival at a reference pin, the register nearest the mean arrival" \
         "at SS, TT and FF in functional mode. Mean arrival at the registers and arrival at the reference pin," \
@@ -126,7 +130,12 @@ if {[info exists ::env(VIEWS_ARRIVALS)] || [info exists ::env(VIEWS_HANDOFF_SDC)
     if {![string match "*set_operating_conditions*" $constraints]} {
         append constraints "set_operating_conditions -analysis_type on_chip_variation\n"
     }
-    if {[string match "*$::env(VIEWS_SDC)*" $constraints] || [string match "*/opt/*" $constraints]} {
+    foreach sdc $::env(VIEWS_SDC) {
+        if {[string match "*$sdc*" $constraints]} {
+            utl::error FLW 967 "write_sdc left the path $sdc in $::env(VIEWS_HANDOFF_SDC)"
+        }
+    }
+    if {[string match "*/opt/*" $constraints]} {
         utl::error FLW 967 "write_sdc left a path in $::env(VIEWS_HANDOFF_SDC)"
     }
     set sdc_file [open $::env(VIEWS_HANDOFF_SDC) w]
