@@ -63,6 +63,7 @@ foreach sram {fakeram_256x128 fakeregfile_128x64} {
 # From release 1.1 the paths between clk and aclk carry the allowance of the specification (Clocking) as
 # inter-clock uncertainty. Each such value of the allowance's file must be in the hand-off file, in each direction.
 proc inter_clock_uncertainty {text} {
+    # Keys are "EDGE FROM to EDGE TO CHECK". -from and -to stand for both edges, as write_sdc spells them out.
     set result {}
     foreach line [split $text \n] {
         if {![regexp {^\s*set_clock_uncertainty\s} $line] || ![regexp -- {-(rise_|fall_)?from\s} $line]} {
@@ -75,9 +76,12 @@ proc inter_clock_uncertainty {text} {
         set value ""
         for {set i 1} {$i < [llength $words]} {incr i} {
             set word [lindex $words $i]
+            if {[regexp {^-(rise_|fall_)?(from|to)$} $word -> edge end]} {
+                set edges [expr {$edge eq "" ? {rise fall} : [string trimright $edge _]}]
+                set $end [list $edges [lindex $words [incr i]]]
+                continue
+            }
             switch -- $word {
-                -from { set from [lindex $words [incr i]] }
-                -to { set to [lindex $words [incr i]] }
                 -setup { lappend sides setup }
                 -hold { lappend sides hold }
                 default {
@@ -94,8 +98,12 @@ proc inter_clock_uncertainty {text} {
         if {$sides eq ""} {
             set sides {setup hold}
         }
-        foreach side $sides {
-            dict set result "$from to $to $side" $value
+        foreach from_edge [lindex $from 0] {
+            foreach to_edge [lindex $to 0] {
+                foreach side $sides {
+                    dict set result "$from_edge [lindex $from 1] to $to_edge [lindex $to 1] $side" $value
+                }
+            }
         }
     }
     return $result
@@ -104,7 +112,7 @@ if {[info exists ::env(HANDOFF_ALLOWANCE)] && $::env(HANDOFF_ALLOWANCE) ne ""} {
     set allowance_file [open $::env(HANDOFF_ALLOWANCE)]
     set allowance_text [read $allowance_file]
     close $allowance_file
-    if {[catch {inter_clock_uncertainty $allowance_text} wanted] || [dict size $wanted] != 4} {
+    if {[catch {inter_clock_uncertainty $allowance_text} wanted] || [dict size $wanted] != 16} {
         fail "$::env(HANDOFF_ALLOWANCE) does not give setup and hold uncertainty in both directions ($wanted)"
     }
     if {[catch {inter_clock_uncertainty $text} given]} {
@@ -116,7 +124,8 @@ if {[info exists ::env(HANDOFF_ALLOWANCE)] && $::env(HANDOFF_ALLOWANCE) ne ""} {
                 ([expr {[dict exists $given $key] ? [dict get $given $key] : "none"}])"
         }
     }
-    puts "$label: allowance [join [lmap {key value} $wanted {string cat $key " " $value}] {, }] ps"
+    puts "$label: allowance found on [dict size $wanted] edge and check pairs,\
+        [join [lsort -unique [lmap {key value} $wanted {string cat [lrange $key 1 1] " to " [lrange $key 4 5] " " $value}]] {, }] ps"
 }
 
 # Block
