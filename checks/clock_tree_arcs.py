@@ -11,6 +11,18 @@ import sys
 
 views = pathlib.Path(sys.argv[1])
 out = pathlib.Path(sys.argv[2])
+
+
+def balanced_end(text, start):
+    """Index of the brace that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index
+    sys.exit("clock_tree_arcs: unbalanced braces")
+
+
 rows = []
 for corner in ("ss", "tt", "ff"):
     path = views / f"halfmoon_dpd_{corner}.lib"
@@ -23,17 +35,10 @@ for corner in ("ss", "tt", "ff"):
         pin = re.search(r'\bpin\s*\(\s*"?' + clock + r'"?\s*\)\s*\{', text)
         if not pin:
             sys.exit(f"clock_tree_arcs: no pin {clock} in {path}")
-        # The pin group ends where its braces balance.
-        depth, end = 0, pin.end() - 1
-        for end in range(pin.end() - 1, len(text)):
-            depth += {"{": 1, "}": -1}.get(text[end], 0)
-            if depth == 0:
-                break
-        group = text[pin.end():end]
+        group = text[pin.end():balanced_end(text, pin.end() - 1)]
         figures = {}
-        for timing in re.finditer(r'timing\s*\(\s*\)\s*\{(.*?)\n\s*\}\s*\n(?=\s*(timing|\}|[a-z_]+\s*:))',
-                                  group, re.S):
-            body = timing.group(1)
+        for timing in re.finditer(r'\btiming\s*\(\s*\)\s*\{', group):
+            body = group[timing.end():balanced_end(group, timing.end() - 1)]
             kind = re.search(r'timing_type\s*:\s*"?(\w+)"?\s*;', body)
             if not kind or kind.group(1) not in ("min_clock_tree_path", "max_clock_tree_path"):
                 continue
