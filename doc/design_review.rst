@@ -229,7 +229,11 @@ run. Bench runs are named by their plusargs in ``design.json``.
      - serious
      - An allowance of 65 ps each way, derived in the specification
        (Clocking) and added to the inter-clock uncertainty of both modes,
-       and a hold-buffer ECO on the 1.0 database. Open: the first ECO round
-       leaves 5 endpoints at -2.1 ps.
+       and a hold-buffer ECO on the 1.0 database (``eco/eco.tcl``, 435 cells
+       added, no cell of 1.0 moved), which leaves no crossing path failing:
+       worst hold at FF 6.1 ps from ``aclk`` to ``clk`` and 12.1 ps from
+       ``clk`` to ``aclk``. The integration notes give the allowance in place
+       of the 3 ps rule.
      - ``runs/eco_clock_allowance.rst``: crossings of 1.0 and of the ECO by
-       direction and kind, and the sign-off run of the ECO's database
+       direction and kind (``make crossings``), and the sign-off run of the
+       ECO's database, built by the release run of 1.1 at ``62d8229``

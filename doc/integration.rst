@@ -10,10 +10,14 @@ leaves at its east edge on the same tracks, so abutted instances connect with
 no routing between them. The ports and registers are specified in
 *Halfmoon-DPD ports and registers*.
 
-Every figure here is from the release run at ``47d7294`` (``make signoff``
-from an empty build folder, which ended in SIGNOFF PASS), read from its LEF,
-Liberty models, constraints, own checks and sign-off output, unless another
-run is named. The views stand in ``build/views`` after ``make views``. The
+The figures of the clocks, the clock allowance and the models' clock arcs
+are from the build of the release run of 1.1 at ``62d8229`` (the ECO's
+database, written into the views by ``make views``). The others are from the
+release run of 1.0 at ``47d7294`` (``make signoff`` from an empty build
+folder, which ended in SIGNOFF PASS), read from its LEF, Liberty models,
+constraints, own checks and sign-off output, unless another run is named;
+the ECO keeps the outline, pins, pin order, clock tree and placement of 1.0
+(sign-off's ``frozen`` check). The views stand in ``build/views`` after ``make views``. The
 LEF is the authority on sizes and pin positions.
 
 Outline and pins
@@ -188,39 +192,48 @@ derates and their ``BUFx2_ASAP7_75t_L`` driver on the pin.
      - Sinks, tree buffers
    * - ``clk``
      - SS
-     - 331.1
-     - 313.0
-     - 291.0
-     - 40.1
+     - 331.3
+     - 313.3
+     - 291.3
+     - 40.0
      - 6,156 (8 SRAM pins), 468
    * - ``aclk``
      - SS
-     - 302.3
-     - 298.0
-     - 292.8
-     - 9.5
+     - 303.1
+     - 297.9
+     - 293.0
+     - 10.1
      - 170, 35
    * - ``clk``
      - FF
-     - 214.5
-     - 196.1
-     - 180.1
+     - 214.8
+     - 196.4
+     - 180.4
      - 34.4
      - 6,156 (8 SRAM pins), 468
    * - ``aclk``
      - FF
-     - 174.0
-     - 170.2
-     - 164.7
-     - 9.5
+     - 174.7
+     - 169.9
+     - 165.0
+     - 9.7
      - 170, 35
+
+These are the figures of the ECO's database in the release run of 1.1 at
+``62d8229``; the ECO added no clock cell, and its rerouted nets moved them by
+less than 1 ps from 1.0's (331.1 ps and 40.1 ps for ``clk`` at SS).
 
 The chip's timing sees the insertion delay through the Liberty models, whose
 clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 They are written without the driver on the clock pin, since the chip's own
 tree drives it, and they read lower than the check above. The rest of the
-difference was not traced. The table gives the arcs of the models of the release run at ``4dee4c6``;
-those of ``47d7294`` were not read into it.
+difference was not traced. The table gives the arcs of the models of the
+release run of 1.1 at ``62d8229``, written from the ECO's database, as
+``checks/clock_tree_arcs.py`` reads them from the models (``python3
+checks/clock_tree_arcs.py build/views OUT.rst`` writes this table). The
+ECO added no clock cell; the models written the same way from the rebuilt
+1.0 database (``make views VIEW_SOURCE=base``) differ from these by 0.8 ps
+at most.
 
 .. list-table::
    :header-rows: 1
@@ -234,40 +247,40 @@ those of ``47d7294`` were not read into it.
      - Max, fall (ps)
    * - SS
      - ``clk``
-     - 215.3
-     - 264.6
-     - 233.1
-     - 281.9
+     - 215.8
+     - 265.4
+     - 233.6
+     - 283.4
    * - SS
      - ``aclk``
-     - 223.1
-     - 241.8
-     - 252.0
-     - 270.6
+     - 222.7
+     - 242.0
+     - 251.7
+     - 270.7
    * - TT
      - ``clk``
-     - 168.3
-     - 210.6
-     - 178.7
-     - 223.9
+     - 168.8
+     - 212.0
+     - 179.2
+     - 225.0
    * - TT
      - ``aclk``
-     - 165.2
+     - 164.9
      - 180.9
-     - 177.2
-     - 193.7
+     - 176.9
+     - 193.5
    * - FF
      - ``clk``
-     - 141.9
-     - 180.9
-     - 148.8
-     - 191.6
+     - 142.3
+     - 182.1
+     - 149.3
+     - 192.7
    * - FF
      - ``aclk``
-     - 132.1
-     - 146.0
-     - 137.1
-     - 152.1
+     - 131.7
+     - 145.8
+     - 136.7
+     - 151.8
 
 Every instance is the same layout and brings the same insertion delay, so the
 chip balances the row by delivering ``clk`` to all eight ``clk`` pins at one
@@ -279,15 +292,43 @@ instance the following.
   between them comes out of its slack. The east instance's ``clk`` may be at
   most 85.7 ps later than the west one's (hold at FF) and at most 356.8 ps
   earlier (setup at SS).
-* ``aclk`` in phase with ``clk`` at the pins of each instance. Paths between
-  the two clocks are timed as ordinary synchronous paths with both clocks
-  starting at their pins together. In the sign-off timing of the release run at ``4dee4c6`` the worst hold
-  slack from ``aclk`` to ``clk`` registers was 5.9 ps at FF, and from ``clk``
-  to ``aclk`` registers 34.2 ps. The table that these come from lists each
-  endpoint's worst path only, so a crossing path may have as little as the
-  block's worst hold slack, 3.0 ps in the release run at ``47d7294``. The
-  chip must therefore hold the ``clk`` and ``aclk`` pins of each instance
-  within 3 ps of each other.
+* ``aclk`` within 65 ps of ``clk`` at the pins of each instance, before or
+  after it: the allowance of release 1.1, derived in the specification
+  (Clocking) for a divider outside the block and branches of the two clocks
+  that are not shared along the row. The constraints of both modes, and the
+  hand-off SDC of each mode, carry it as inter-clock uncertainty on the paths
+  between the two clocks only: 92 ps for setup and 75 ps for hold, the
+  allowance on top of the block's own 27 ps and 10 ps. The chip times those
+  paths with these values and its own arrivals at the two pins. Release 1.0
+  asked for the two pins within 3 ps instead.
+
+  With the allowance, the worst slacks of the paths between the two clocks on
+  the release run of 1.1 at ``62d8229`` (``make crossings``, each path's own slack, not
+  the block's worst) are:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 20 20 20 18
+
+     * - Direction
+       - Setup at SS (ps)
+       - Hold at SS (ps)
+       - Hold at FF (ps)
+       - Setup at FF (ps)
+     * - ``aclk`` to ``clk``
+       - 82.1
+       - 132.8
+       - 6.1
+       - 460.7
+     * - ``clk`` to ``aclk``
+       - 155.9
+       - 76.5
+       - 12.1
+       - 254.9
+
+  They are the functional mode's; shift mode has the same hold figures.
+  ``runs/eco_clock_allowance.rst`` gives them by kind of path, before and
+  after the ECO that mended the 163 hold misses of 1.0.
 
 Port budgets
 ============

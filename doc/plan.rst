@@ -520,7 +520,7 @@ difference as skew. The SRAM clock pins hang on leaves of the register tree,
 near each macro, so the SRAMs are clocked with the registers around them.
 
 ``aclk`` may arrive up to 65 ps before or after ``clk`` at an instance's pins
-(release 1.1, not yet released). The chip divides ``aclk`` from ``clk`` in one
+(from release 1.1). The chip divides ``aclk`` from ``clk`` in one
 flip-flop and sends both along the row in branches that they don't share. A
 model of that (``eco/allowance.tcl``) takes a DFFHQNx2 divider at the middle of
 the row and, for each clock, 865 um of M7 to the outer end of the row (four
@@ -533,8 +533,10 @@ OpenSTA (``eco/allowance.sh``), ``aclk`` then arrives up to 59.7 ps after and
 divider's clock-to-output is 82.6 ps at SS, 56.8 at TT and 41.6 at FF. The
 largest figure, rounded up to 5 ps, is the allowance. The constraints of both
 modes add it to the 27 ps setup and 10 ps hold uncertainty on the paths between
-the two clocks only (``eco/clock_allowance.sdc``). Release 1.0 is timed with
-both clocks at their pins together, and asks the chip for that within 3 ps.
+the two clocks only (``eco/clock_allowance.sdc``). Release 1.0 was timed with
+both clocks at their pins together, and asked the chip for that within 3 ps;
+release 1.1 is its database with hold buffers on the paths that the allowance
+made fail (``eco/eco.tcl``).
 
 The trees are held to 350 ps of insertion delay and 80 ps of skew at the slow
 corner, so that the eight instances of the row balance without tuning, and the

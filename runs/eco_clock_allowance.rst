@@ -1,6 +1,12 @@
-==============================================
-Clock allowance ECO for release 1.1, round one
-==============================================
+==============================================================
+Clock allowance ECO for release 1.1, rounds one and two
+==============================================================
+
+Round two (below, `ECO, round two`_) closes every path between the two clocks with the allowance, and the ECO's
+database passes sign-off; round one, first, left 5 endpoints at -2.144 ps.
+
+Round one
+=========
 
 What was run, on the final database of release 1.0 rebuilt by ``make final`` at ``a3a9da4`` in a fresh clone
 with an empty build folder (1 h 20 min, ``make`` exit 0), with the files of ``f753495``:
@@ -172,8 +178,147 @@ sign-off run agreed to the picosecond:
 ``store_strobe[3]``. The resizer closed them in its own estimate (+2.38 ps) with 2 ps of margin; the extracted
 routes of the new buffers came out up to 4.5 ps faster than that estimate.
 
+ECO, round two
+==============
+
+The second round differs from the first in one line of ``eco/eco.tcl``: during the repair it reads
+``eco/hold_repair_target.sdc``, which raises the hold uncertainty between the two clocks from 75 to 83 ps, so
+that the resizer aims 8 ps above the allowance on those paths (10 ps with its 2 ps margin), for the 4.1 to 4.5 ps
+that round one lost between the resizer's estimate and the extraction. The allowance alone is read again after
+the repair, and only it is written with the database. The frozen targets of ``signoff/halfmoon_dpd_eco1.toml``
+were raised before the run from three to four buffers for each of the 163 failing endpoints (652 cells, 1,304
+nets), since the repair aims higher.
+
+It ran as the Makefile's rule ``eco1`` inside the release run of 1.1 (``make signoff`` at ``62d8229`` in a fresh
+clone with an empty build folder, ``runs/release_62d8229.rst``), on the 1.0 database that the same run had just
+built. From ``build/flow/logs/asap7/halfmoon_dpd/eco1/5_5_eco_crossings.log``:
+
+.. code-block:: text
+
+   [INFO FLW-0971] 1.0 with the allowance: crossings aclk to clk setup 106.56, aclk to clk hold -61.97, clk to aclk setup 190.48, clk to aclk hold -30.81 ps
+   [INFO FLW-0972] 1.0 with the allowance: block setup WNS 5.64 ps, hold WNS -61.97 ps
+   [INFO FLW-0973] 125360 cells of 1.0 without fillers
+   [INFO FLW-0971] 1.0 against the repair target: crossings aclk to clk setup 106.56, aclk to clk hold -69.97, clk to aclk setup 190.48, clk to aclk hold -38.81 ps
+   [INFO RSZ-0046] Found 177 endpoints with hold violations.
+       final |       0 |     339 |            0 |    +0.2% |   2.263 |   0.000 | u_set_store/ram_write_data[31]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 339 hold buffers.
+   [INFO FLW-0971] after repair, against the repair target: crossings aclk to clk setup 24.52, aclk to clk hold 2.26, clk to aclk setup 157.05, clk to aclk hold 3.54 ps
+   [INFO FLW-0975] 435 hold buffers added
+   [INFO FLW-0976] 713 nets with new pins, their wires destroyed
+   [INFO DRT-0199]   Number of violations = 954.
+   [INFO DRT-0199]   Number of violations = 234.
+   [INFO DRT-0199]   Number of violations = 195.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The session ran from 21:22 to 22:03 (UTC), 40 min at 14 threads (round one: 21 min), and the final stage
+(``do-finish do-gds``, the flow's extraction and report) took 8 min. As in round one, the resizer's count (339)
+and the script's count of new cells (435) differ; sign-off's ``frozen`` counts 435 cells added, so the
+difference is new cells that the resizer does not call hold buffers, which were not traced further. The
+``aclk to clk setup`` figure of the session is against the flow's constraints, which leave ``scan_en`` free, and
+is lower than the crossing report's.
+
+After the ECO, ``eco/crossings.sh`` on the ECO's netlist and SPEF (``runs/eco_clock_allowance/crossings_1.1.rst``,
+2,268 endpoint checks, none failing), functional mode (shift mode has the same hold figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Kind
+     - Failing hold at FF, 1.0 and 1.1
+     - Worst hold at FF, 1.0 and 1.1 (ps)
+     - Worst hold at SS, 1.0 and 1.1 (ps)
+     - Worst setup at SS, 1.0 and 1.1 (ps)
+   * - ``aclk`` to ``clk``
+     - AXI slave into the set store
+     - 153, 0
+     - -61.97, +6.05
+     - +6.94, +132.81
+     - +270.68, +240.57
+   * - ``aclk`` to ``clk``
+     - resets
+     - 3, 0
+     - -48.81, +10.62
+     - +18.86, +153.32
+     - +201.40, +82.12
+   * - ``clk`` to ``aclk``
+     - set store into read data
+     - 7, 0
+     - -30.81, +12.09
+     - -6.16, +76.49
+     - +391.78, +308.44
+   * - ``clk`` to ``aclk``
+     - resets
+     - 0, 0
+     - +11.04, +26.69
+     - +68.88, +96.12
+     - +190.48, +155.87
+   * - ``clk`` to ``aclk``
+     - scan links (lockup latches)
+     - 0, 0
+     - +398.28, +401.28
+     - +390.16, +393.01
+     - +218.76, +218.07
+
+The 1.0 SS hold row ``clk`` to ``aclk`` had 3 misses, now none. The hold buffers cost the resets from ``aclk`` to
+``clk`` 119 ps of setup at SS, which keep 82 ps beside the 92 ps of setup uncertainty. The worst hold path after
+the ECO, from ``func_ff.txt``, goes through six hold buffers:
+
+.. code-block:: text
+
+   Startpoint: u_axil_slave/activate_request$_SDFFE_PN0P_
+   Endpoint: u_set_store/activate_acknowledge$_DFFE_PP_
+            9.64    0.96  145.04 ^ u_axil_slave/activate_request$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+            5.34    0.08  275.60 v u_set_store/activate_acknowledge$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                          275.60   data arrival time
+           25.47    4.31  187.54 ^ u_set_store/activate_acknowledge$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                   75.00  262.54   inter-clock uncertainty
+                    7.01  269.55   library hold time
+                            6.05   slack (MET)
+
+The sign-off run on the ECO's database, ``signoff run signoff/halfmoon_dpd_eco1.toml --record`` from a working
+copy of ``62d8229`` beside the locked limits, on the release run's build, ended
+``SIGNOFF PASS halfmoon_dpd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with
+``lock`` passing. Its figures beside those of 1.0 (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``halfmoon_dpd``)
+     - 1.1 (``halfmoon_dpd_eco1``)
+   * - Setup at SS
+     - +5.643 ps
+     - +5.565 ps
+   * - Hold at FF, TT, SS
+     - +3.0, +14.8, +27.1 ps (without the allowance)
+     - +6.052, +14.352, +26.697 ps (with the allowance)
+   * - Placed cells
+     - 120,516
+     - 120,951
+   * - Cell area
+     - 13,634 um2
+     - 13,665 um2
+   * - Wire length
+     - 496,890 um
+     - 497,899 um
+   * - Power at TT, workload
+     - 75.8 mW
+     - 75.8 mW
+   * - Frozen: cells added, moved, resized, removed; nets rerouted
+     - 
+     - 435 (target 652), 0, 0, 0; 841 (target 1,304)
+
+``frozen`` passed with logic, pins, pin order, outline, clock tree and placement of 1.0 kept.
+
 Not run
 =======
+
+Round one's list (kept below) is settled by round two and the release run, except where
+``runs/release_62d8229.rst`` says otherwise. ``insert_buffer`` on single endpoints was not needed and not tried.
+
+Round one, not run at the time
+------------------------------
 
 - A second round (a hold margin that covers the 4.5 ps between the resizer's estimate and the extraction, or
   ``insert_buffer`` on the five endpoints), and with it the views of 1.1, the model, abutment, LEF and hand-off

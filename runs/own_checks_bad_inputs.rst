@@ -201,6 +201,26 @@ one input made bad.
    * - bench ``reset_held_stream``
      - ``rst_n`` of one round ending one clock after the stated phase
      - FAIL, outputs 40 clocks after TVALID, expected 39
+   * - hand-off constraints, clock allowance (release 1.1)
+     - 1.0's hand-off SDC of func mode written with ``eco/clock_allowance.sdc``
+       (``make views VIEW_SOURCE=base VIEW_ALLOWANCE=eco/clock_allowance.sdc``),
+       ``HANDOFF_ALLOWANCE=eco/clock_allowance.sdc``, at SS
+     - the allowance part passed: ``allowance found on 16 edge and check
+       pairs, aclk to clk hold 75, aclk to clk setup 92, clk to aclk hold 75,
+       clk to aclk setup 92 ps`` (the run then failed, as it should, on a
+       sign-off report made from ``runs/signoff.csv``, which has no per-mode
+       slacks)
+   * - hand-off constraints, clock allowance (release 1.1)
+     - the same file with its eight ``-hold 75.000000`` lines deleted
+     - FAIL, ``lacks the allowance's inter-clock uncertainty rise clk to rise
+       aclk hold 75 (none)``, exit 1
+   * - ``checks/clock_tree_arcs.py``
+     - 1.0's views written as above
+     - six clock pins read, 24 arcs
+   * - ``checks/clock_tree_arcs.py``
+     - a copy of the TT model with its first ``max_clock_tree_path`` renamed
+     - stops: ``aclk in .../halfmoon_dpd_tt.lib lacks the clock-tree arcs max
+       rise, max fall``, exit 1
 
 Open items
 ==========

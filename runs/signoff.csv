@@ -13,3 +13,17 @@ halfmoon_dpd,setup_slack_ns,0.005643
 halfmoon_dpd,synth_cells,107488
 halfmoon_dpd,timed_endpoints,26594
 halfmoon_dpd,wire_length_um,496890
+halfmoon_dpd_eco1,bench_cycles_per_sample,6
+halfmoon_dpd_eco1,bench_latency_cycles,39
+halfmoon_dpd_eco1,cell_area_um2,13665.3
+halfmoon_dpd_eco1,core_area_um2,30407.9
+halfmoon_dpd_eco1,die_area_um2,31181.8
+halfmoon_dpd_eco1,excepted_endpoints,0
+halfmoon_dpd_eco1,exceptions,2
+halfmoon_dpd_eco1,hold_slack_ns,0.006052
+halfmoon_dpd_eco1,period_ns,0.904
+halfmoon_dpd_eco1,power_mw,75.8448
+halfmoon_dpd_eco1,setup_slack_ns,0.005565
+halfmoon_dpd_eco1,synth_cells,107488
+halfmoon_dpd_eco1,timed_endpoints,26594
+halfmoon_dpd_eco1,wire_length_um,497899

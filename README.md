@@ -13,39 +13,47 @@ names, the standard cells coloured by unit and the pin groups. Made by `make pic
 (`flow/picture/floorplan_cells.tcl` and `flow/picture/floorplan_picture.py`). The routed layout is in
 `runs/layout_47d7294.png`.*
 
-**Status: Release 1.0 at `47d7294`.** `make signoff` at `47d7294`, in a fresh clone with an empty build folder,
-built the full-size block (107,488 synthesized cells, 120,516 placed, five SRAMs) to the GDS at the
-specification's clock in 3 h 10 min, then wrote the hand-off views and ran the project's own checks, the scan
-shift, the mutant proofs, the model and abutment checks, the whole `signoff run --record`, which ended
-`SIGNOFF PASS halfmoon_dpd: 27 passed`, and the hand-off constraint check; every part passed and `make` exited 0
-after 4 h 28 min (`runs/release_47d7294.rst`). `lock` reads N/A in that clone, whose parent folder holds no
-locked limits; in a working copy beside them it passes. `signoff run --release` on the same build, from a working copy beside the locked limits, then ended
-`SIGNOFF PASS halfmoon_dpd: 29 passed`, `lock` and `record` included.
+**Status: Release 1.0 at `47d7294`; release 1.1 signed off at `62d8229`, its release run not complete.**
+Release 1.1 is release 1.0 with a clock allowance between `clk` and `aclk`. The specification (Clocking)
+derives how far `aclk` may arrive before or after `clk` at an instance's pins from the chip's divider and its
+unshared branches with 5% OCV: 65 ps each way (`eco/allowance.sh`). Both modes' constraints and the hand-off SDC
+carry it as inter-clock uncertainty (`eco/clock_allowance.sdc`), and the integration notes give it in place of
+1.0's rule that the two pins arrive within 3 ps. Timed with it, the 1.0 database failed hold at FF on 163
+endpoints between the clocks, by up to 62 ps. The ECO (`eco/eco.tcl`, `make eco1`) adds 435 hold buffers to
+the 1.0 database and reroutes 841 nets, with every cell of 1.0 in place, and leaves no crossing path failing:
+worst hold at FF +6.05 ps from `aclk` to `clk` and +12.09 ps from `clk` to `aclk`
+(`runs/eco_clock_allowance.rst`). On the ECO's database, built by the release run at `62d8229`,
+`signoff run signoff/halfmoon_dpd_eco1.toml --record` from a working copy beside the locked limits ended
+`SIGNOFF PASS halfmoon_dpd_eco1: 29 passed`, with `lock` and `frozen` passing, and
+`signoff run signoff/halfmoon_dpd_eco1.toml --release` after it ended
+`SIGNOFF PASS halfmoon_dpd_eco1: 30 passed`, `record` included. The release run itself, `make signoff` at `62d8229` from an empty
+build folder in a fresh clone, built the 1.0 database, the ECO and the views and passed every own check, the scan shift, the mutant proofs and the model,
+abutment and LEF checks, but was stopped while timing the crossings, before its two sign-off runs and the hand-off
+constraint check, when this session had to land; so 1.1 is not released yet (`runs/release_62d8229.rst`). The RTL, flow and 1.0
+sign-off configuration are unchanged, and `make final` still builds the 1.0 database.
 
-**Release 1.1 (open): a clock allowance between `clk` and `aclk`.** The specification (Clocking) now derives
-how far `aclk` may arrive before or after `clk` at an instance's pins from the chip's divider and unshared
-branches with 5% OCV: 65 ps each way (`eco/allowance.sh`). Timed with it (`eco/clock_allowance.sdc`), the 1.0
-database fails hold at FF on 163 endpoints between the clocks, by up to 62 ps, and none fails setup. The first
-round of the hold-buffer ECO on the 1.0 database (`eco/eco.tcl`, 277 buffers by the resizer's count, routed with
-no violation, every 1.0 cell in place) leaves 5 endpoints at -2.1 ps at FF, so `signoff run
-signoff/halfmoon_dpd_eco1.toml` fails `slack` (frozen passes), and 1.1 is not released
-(`runs/eco_clock_allowance.rst`, rebuild of 1.0 at `a3a9da4`, ECO files of `f753495`). Until it is, the hand-off
-below is 1.0's, with its 3 ps rule.
+Release 1.0: `make signoff` at `47d7294`, in a fresh clone with an empty build folder, built the full-size
+block (107,488 synthesized cells, 120,516 placed, five SRAMs) to the GDS at the specification's clock, wrote
+the hand-off views and ran every own check and `signoff run --record` (`SIGNOFF PASS halfmoon_dpd: 27 passed`),
+`make` exit 0 after 4 h 28 min (`runs/release_47d7294.rst`); `signoff run --release` on the same build passed
+with 29 checks.
 
 ## Hand-off
 
-`make views` writes the hand-off into `build/views` from the final database, and `make signoff` checks it.
+`make views` writes the hand-off of release 1.1 into `build/views` from the ECO's final database
+(`build/flow/results/asap7/halfmoon_dpd/eco1`), and `make signoff` checks it. `make views VIEW_SOURCE=base`
+writes release 1.0's from its own database into `build/views_1.0`, without the allowance.
 
 | File | What it is | Written by | Checked by |
 |---|---|---|---|
-| `halfmoon_dpd.gds` | the layout, the kit's cells merged in; both SRAM cells are empty, since the kit has no layout for them | `make final` (`6_final.gds`), copied by `make views` | `signoff` drc, lvs and routing |
+| `halfmoon_dpd.gds` | the layout, the kit's cells merged in; both SRAM cells are empty, since the kit has no layout for them | `make eco1` (`6_final.gds` of the ECO), copied by `make views` | `signoff` drc, lvs and routing |
 | `halfmoon_dpd.lef` | the abstract: outline, pins, M9 supply pins, blockages over the whole outline | `make views` | `make check-lef` |
 | `halfmoon_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | Liberty timing models for late analysis, each written with only its own corner loaded | `make views` | `make check-models`, `make check-abutment` |
 | `halfmoon_dpd_ss_early.lib`, `_tt_early.lib`, `_ff_early.lib` | the early companions, with the earliest clock-to-output of each output, for `read_liberty -min` | `make views` | `make check-models` |
-| `halfmoon_dpd.v` | the final netlist | `make final`, copied by `make views` | `signoff` lvs and gatesim, `checks/scan_shift.sh` |
-| `halfmoon_dpd.spef` | extracted parasitics of the final database, one for every corner | `make final`, copied by `make views` | `make check-models`, `make check-handoff-constraints` |
-| `halfmoon_dpd_func.sdc`, `halfmoon_dpd_shift.sdc` | the constraints of each mode with every value resolved, for a plain OpenSTA session | `make views` | `make check-handoff-constraints` |
-| `runs/signoff.csv` | the sign-off figures of the release run | `signoff run --record` in `make signoff` | `signoff` record |
+| `halfmoon_dpd.v` | the final netlist | `make eco1`, copied by `make views` | `signoff` lvs and gatesim, `checks/scan_shift.sh` |
+| `halfmoon_dpd.spef` | extracted parasitics of the final database, one for every corner | `make eco1`, copied by `make views` | `make check-models`, `make check-handoff-constraints` |
+| `halfmoon_dpd_func.sdc`, `halfmoon_dpd_shift.sdc` | the constraints of each mode with every value resolved, the clock allowance included, for a plain OpenSTA session | `make views` | `make check-handoff-constraints` |
+| `runs/signoff.csv` | the sign-off figures of 1.0 (`halfmoon_dpd`) and of the ECO's database (`halfmoon_dpd_eco1`) | `signoff run --record` in `make signoff` | `signoff` record |
 
 `doc/integration.rst` gives what a chip team needs to place eight instances in a row: the pins and their
 tracks, the supply pins and the grid pitch, the clock targets, how to read the Liberty pairs and the
@@ -53,33 +61,34 @@ constraints, the resets and their order, and which figures rest on the typical-o
 
 ## Targets and results
 
-Figures are from the release run at `47d7294` (`runs/release_47d7294.rst`): `make signoff` from an empty build
-folder in a fresh clone, and its `signoff run --record`, whose figures are in `runs/signoff.csv`. The commits
-after `47d7294` change the README, `doc/` and `runs/`, and add `make check-lef`, which was run on the release
-build afterwards. SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every
+The 1.0 figures are from the release run at `47d7294` (`runs/release_47d7294.rst`): `make signoff` from an empty
+build folder in a fresh clone, and its `signoff run --record`, whose figures are in `runs/signoff.csv`. The 1.1
+figures are from the build of the release run at `62d8229` (`runs/release_62d8229.rst`): its own checks, and
+`signoff run signoff/halfmoon_dpd_eco1.toml --record` on its build from a working copy beside the locked limits
+(`halfmoon_dpd_eco1` in `runs/signoff.csv`). SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every
 figure through an SRAM is an estimate.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | one sample per 6 clocks | 6 clocks | bench `workload` in `signoff run` |
-| Latency, fixed, sample in to out | at most 44 clocks | 39 clocks for every sample, also after a reset of `rst_n` alone with TVALID held, when `rst_n` ends on the source's cadence | bench `workload` and `reset_held_stream` |
-| Bit-exact against the model | every output | every output of the bench runs, also on the final netlist | `signoff` bench and gatesim |
-| Coverage, lines and branches | at least 90% | 99.5% and 99.3% | `signoff` coverage |
-| Setup at SS, 904 ps, 27 ps uncertainty, 5% OCV | slack at least 0 | +5.6 ps on `clk`; shift mode +4.78 ns | `signoff` slack |
-| Hold at FF, 10 ps uncertainty | slack at least 0 | +3.0 ps at FF, +14.8 ps at TT, +27.1 ps at SS | same |
-| Clock insertion delay, SS | at most 350 ps | `clk` 331.1 ps max, 313.0 mean; `aclk` 302.3 ps | `make check-clock-tree`, final extraction |
-| Clock skew, SS | within 80 ps | `clk` 40.1 ps, `aclk` 9.6 ps | same |
-| Clock slew at the registers, TT | at most 60 ps | 59.6 ps, no pin over (worst `u_set_store/copies[0].rows[0].entries[1].coef_im[13]`) | `signoff` clocks |
-| SLVT share | at most 32% of cells | 5.8% (6,992 of 120,516) | `make check-slvt-share` |
-| Outline | 3:2 at 54%, 31,170 to 31,190 um2 | 216.27 x 144.18 um (31,182 um2), 53.63% at the floorplan | `make check-utilization`, `signoff` goals |
-| Cells | at most 150,000 synthesized; planned at the measured size (specification, Size) | 107,488 synthesized, 120,516 placed; first estimate about 50,000 | `signoff` size, `make check-slvt-share` |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations, nothing above M7 | `signoff` routing |
-| Static IR drop, 3 mW per SRAM | within 2% per rail | 0.66% (4.6 mV) | `signoff` ir |
-| Power, workload at TT | no limit | 75.8 mW (Liberty figures for the SRAMs) | `signoff` power |
-| Liberty models against the routed block | within 10 ps | every arc within 10 ps at SS, TT and FF, worst 1.8 ps, with the early companion models for the clock-to-output minimum | `make check-models` |
-| Two-instance abutment, capture bus | setup and hold at SS and FF | passes: worst setup 356.8 ps at SS, worst hold 85.7 ps at FF | `make check-abutment` |
-| Hand-off constraints in plain OpenSTA | same worst slacks as sign-off within 1 ps | passes in both modes at SS, TT and FF, worst difference 0.4 ps | `make check-handoff-constraints` |
-| Scan shift through eight chains | every chain shifts | passes, 256 bits through each chain of the final netlist | `checks/scan_shift.sh` |
+| Target | Specification | 1.0, `47d7294` | 1.1, `62d8229` | Run |
+|---|---|---|---|---|
+| Throughput | one sample per 6 clocks | 6 clocks | 6 clocks | bench `workload` in `signoff run` |
+| Latency, fixed, sample in to out | at most 44 clocks | 39 clocks for every sample, also after a reset of `rst_n` alone with TVALID held, when `rst_n` ends on the source's cadence | 39 clocks, same runs | bench `workload` and `reset_held_stream` |
+| Bit-exact against the model | every output | every output of the bench runs, also on the final netlist | every output, also on the ECO's netlist | `signoff` bench and gatesim |
+| Coverage, lines and branches | at least 90% | 99.5% and 99.3% | 99.5% and 99.3% | `signoff` coverage |
+| Setup at SS, 904 ps, 27 ps uncertainty, 5% OCV | slack at least 0 | +5.6 ps on `clk`; shift mode +4.78 ns | +5.6 ps (+5.565); shift mode +4.77 ns; paths between the clocks, with the allowance, +82.1 ps | `signoff` slack |
+| Hold at FF, 10 ps uncertainty | slack at least 0 | +3.0 ps at FF, +14.8 ps at TT, +27.1 ps at SS | +6.05 ps at FF, +14.4 ps at TT, +26.7 ps at SS, with the allowance on paths between the clocks | same |
+| Clock insertion delay, SS | at most 350 ps | `clk` 331.1 ps max, 313.0 mean; `aclk` 302.3 ps | `clk` 331.3 ps max, 313.3 mean; `aclk` 303.1 ps | `make check-clock-tree`, final extraction |
+| Clock skew, SS | within 80 ps | `clk` 40.1 ps, `aclk` 9.6 ps | `clk` 40.0 ps, `aclk` 10.1 ps | same |
+| Clock slew at the registers, TT | at most 60 ps | 59.6 ps, no pin over (worst `u_set_store/copies[0].rows[0].entries[1].coef_im[13]`) | 59.6 ps (59.568), no pin over | `signoff` clocks |
+| SLVT share | at most 32% of cells | 5.8% (6,992 of 120,516) | 5.8% (6,992 of 120,951) | `make check-slvt-share` |
+| Outline | 3:2 at 54%, 31,170 to 31,190 um2 | 216.27 x 144.18 um (31,182 um2), 53.63% at the floorplan | unchanged (frozen outline), 31,182 um2 | `make check-utilization`, `signoff` goals |
+| Cells | at most 150,000 synthesized; planned at the measured size (specification, Size) | 107,488 synthesized, 120,516 placed; first estimate about 50,000 | 107,488 synthesized, 120,951 placed (435 hold buffers added) | `signoff` size, `make check-slvt-share` |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, nothing above M7 | M2 to M7, 0 router violations, nothing above M7 | `signoff` routing |
+| Static IR drop, 3 mW per SRAM | within 2% per rail | 0.66% (4.6 mV) | 0.66% (4.6 mV) | `signoff` ir |
+| Power, workload at TT | no limit | 75.8 mW (Liberty figures for the SRAMs) | 75.8 mW | `signoff` power |
+| Liberty models against the routed block | within 10 ps | every arc within 10 ps at SS, TT and FF, worst 1.8 ps, with the early companion models for the clock-to-output minimum | every arc within 10 ps, worst 1.8 ps at SS, 1.6 at TT, 1.5 at FF | `make check-models` |
+| Two-instance abutment, capture bus | setup and hold at SS and FF | passes: worst setup 356.8 ps at SS, worst hold 85.7 ps at FF | passes: worst setup 356.8 ps at SS, worst hold 85.8 ps at FF | `make check-abutment` |
+| Hand-off constraints in plain OpenSTA | same worst slacks as sign-off within 1 ps | passes in both modes at SS, TT and FF, worst difference 0.4 ps | passes in both modes at SS, TT and FF with the allowance in the file, worst difference 0.4 ps (run on the release build outside the release run) | `make check-handoff-constraints` |
+| Scan shift through eight chains | every chain shifts | passes, 256 bits through each chain of the final netlist | passes, 256 bits through each chain of the ECO's netlist | `checks/scan_shift.sh` |
 
 ### Against the release run at 4dee4c6
 
@@ -104,8 +113,16 @@ so the shorter route here is mostly the thread count.
 
 ## Closed
 
+- **Clock allowance (release 1.1).** The chip may deliver `aclk` up to 65 ps before or after `clk` at each
+  instance, derived in the specification (Clocking) and carried by both modes' constraints and the hand-off SDC;
+  the ECO on the 1.0 database closes every path between the clocks with it (worst hold at FF +6.05 ps) and
+  `signoff run signoff/halfmoon_dpd_eco1.toml` passes on it with `frozen`: logic, pins, pin order, outline,
+  clock tree and placement of 1.0 kept (`runs/eco_clock_allowance.rst`). `make check-handoff-constraints`
+  checks that each hand-off SDC carries the allowance, and was seen to fail on a copy without it.
 - **Release 1.0.** `make signoff` at `47d7294` from an empty build folder in a fresh clone passed in every
   part, with SIGNOFF PASS (`runs/release_47d7294.rst`), and `make check-lef` passed on its build afterwards.
+  The rebuild of its database inside the release run of 1.1 gave the same sign-off figures where they were
+  compared (setup +5.64 ps and hold -61.97 ps with the allowance, as in round one of the ECO).
 - **Hold at its cause.** 89% of the 8,979 hold buffers of `4dee4c6` sat on scan links, whose chain order by
   location put 2,424 of the 6,307 links across two clock leaves. The chains are now ordered by leaf after the
   tree (`flow/scan_restitch.tcl`), which leaves 458 such links and took the hold buffers to 7,238. The 20 ps
@@ -174,12 +191,19 @@ so the shorter route here is mostly the thread count.
   of M2 and M3 for that band alone, was not tried. Two routing runs can't share the machine.
 - **Clock insertion delay** still needs the ECO's SLVT clock pass. Holding the 28 clock gates out of the tree and
   hanging them on the register tree, as the SRAM clock pins are, was not built.
-- **`clk` and `aclk` at each instance** must arrive within 4 ps of each other, the block's worst hold slack on
-  paths between the two clocks (`doc/integration.rst`, Clocks). Release 1.1 widens it to 65 ps and is open: its
-  first ECO round leaves 5 hold misses at FF, worst -2.1 ps (`runs/eco_clock_allowance.rst`). The next round
-  needs a hold margin that covers the 4.5 ps by which the extraction of the new buffers' routes came out faster
-  than the resizer's estimate, or `insert_buffer` on the five endpoints; `make eco1` and `make crossings` have not
-  yet run as rules. The ECO's own `make views`, checks and release run are not written or run.
+- **Release 1.1's release run.** `make signoff` at `62d8229` from an empty build folder in a fresh clone was
+  stopped when this session landed, after its build, views, own checks, scan shift, mutant proofs, model,
+  abutment and LEF checks had passed, while it timed the crossings, and before `signoff run --record` on both
+  configurations and `make check-handoff-constraints` (`runs/release_62d8229.rst`). The ECO's sign-off, its
+  `--release` run and the hand-off constraint check passed on the same build outside it. The clone was also
+  moved from `0da8c1f` to `62d8229` during the run, before any check ran, for a parser fix in the hand-off
+  check. A whole release run at one commit is still to do; until then the hand-off is 1.1's views as built
+  here, and `make views VIEW_SOURCE=base` rebuilds 1.0's.
+- **Hold buffers counted two ways.** The resizer reports 339 hold buffers and sign-off's `frozen` counts 435
+  cells added; the other 96 new cells were not traced (`runs/eco_clock_allowance.rst`).
+- **The ECO's setup cost between the clocks.** The hold buffers took the resets from `aclk` to `clk` from 201 to
+  82 ps of setup slack at SS, beside the 92 ps of setup uncertainty with the allowance; nothing fails, but a
+  larger allowance would meet it first.
 - **Clock slew margin** at TT: 59.6 ps against 60, 0.4 ps of margin (2.2 ps at `4dee4c6`), on a set-store register that is also the latest `clk` sink. Why the route moved it was not traced.
 - **The hand-off constraints need the kit's sequential libraries read without the clock gates' condition**
   `(ENA) + (!ENA * SE)`, as `checks/handoff_constraints.tcl` does, or OpenSTA leaves 1,446 scan inputs
@@ -195,12 +219,14 @@ so the shorter route here is mostly the thread count.
 |---|---|
 | `make test` | what CI runs (`.ci/run` calls `make -k -j3 test`, the bench beside the flow): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with `signoff run --early` on it, and the floorplan and scan check |
 | `make synth floorplan place cts route eco final` | the flow stage by stage, each database kept in `build/flow/results/asap7/halfmoon_dpd/base`; `eco` is the threshold-swap ECO on the routed database, clock pass first |
-| `make views` | the hand-off in `build/views` (see Hand-off) |
+| `make eco1` | release 1.1: the clock allowance ECO on the 1.0 final database (`eco/eco.tcl`), then the flow's final stage, in the flow variant `eco1` |
+| `make crossings` | every path between `clk` and `aclk` with the allowance, on 1.0 and on the ECO, func and shift at SS and FF, by direction and kind (`build/eco1/crossings_*/summary.rst`) |
+| `make views` | the hand-off in `build/views` from the ECO's database (see Hand-off); `VIEW_SOURCE=base` writes 1.0's into `build/views_1.0` |
 | `make check-models check-abutment check-lef` | the Liberty models against the routed block, two abutted instances on those models, and the LEF's outline, capture bus tracks and supply pins |
 | `make check-handoff-constraints` | each mode's hand-off SDC in plain OpenSTA against the sign-off run's worst slacks, after `signoff run` |
 | `make picture` | the floorplan picture `runs/floorplan_COMMIT.png` from the final database |
-| `make check-own` | the project's own checks: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share and the utilization |
-| `make signoff` | the release run, from a clean checkout to GDS, then the own checks, the scan shift simulation, the mutant proofs, the model, abutment and LEF checks, `signoff run --record` and the hand-off constraint check; every part runs and any failure fails it |
+| `make check-own` | the project's own checks on the views' database: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share, and the utilization of the floorplan |
+| `make signoff` | the release run, from a clean checkout to the 1.0 GDS and the ECO's GDS, then the own checks and the scan shift simulation on the ECO's database, the mutant proofs, the model, abutment and LEF checks, `make crossings`, `signoff run --record` on both configurations (`signoff/halfmoon_dpd.toml` on 1.0, `signoff/halfmoon_dpd_eco1.toml` on the ECO) and the hand-off constraint check; every part runs and any failure fails it |
 
 A stage runs again only when the content of its inputs changes (`flow/stamp`). `build/` may be a link to a cache
 folder; everything in it is rebuilt from the committed files.
