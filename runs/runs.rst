@@ -261,3 +261,21 @@ area, standard cells and macros, with its utilization of the core.
      - 22,110 after the first pass, 3,269 after the second, 0 at the end (89.6 min at 14 threads, 36.9 GB)
      - 13,634 cells after routing (sign-off)
      - ``release_47d7294.rst``; SIGNOFF PASS, 27 passed
+   * - ``f753495`` files on the rebuilt 1.0 database, clock allowance ECO round one
+     - ECO of 1.1 to its final stage
+     - +5.6 (sign-off)
+     - 0
+     - -2.14 at FF, 5 endpoints between the clocks (sign-off); 277 hold buffers by the resizer's count
+     - 0
+     - 858, 196, 188, 0 (ECO session 21 min at 14 threads)
+     - 369 cells added by the script's count
+     - ``eco_clock_allowance.rst``; SIGNOFF FAIL on slack, frozen passed
+   * - ``62d8229``, release 1.1 build, clock allowance ECO round two
+     - 1.0 from an empty build folder, the ECO, views and own checks; sign-off of the ECO outside the run
+     - +5.565 (sign-off)
+     - 0
+     - +6.05 at FF with the 65 ps allowance (sign-off); 435 cells added, 841 nets rerouted
+     - 0
+     - 1.0: 70.0 min at 14 threads, 36.2 GB; ECO: 954, 234, 195, 0 (session 40 min)
+     - 13,665 (sign-off)
+     - ``release_62d8229.rst``, ``eco_clock_allowance.rst``; ECO SIGNOFF PASS, 30 passed with --release; release run stopped before its sign-off runs
