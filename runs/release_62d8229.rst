@@ -112,15 +112,17 @@ Lines of the run (``make signoff`` output), in its order:
    abutment ff: PASS over 129 capture bits, worst setup 579.1 ps (east/cap_in_data[121]), worst hold 85.8 ps (east/cap_in_data[0])
    lef-pins: PASS build/views/halfmoon_dpd.lef: 216.27 by 144.18 um, 129 capture bus pairs on one track each, 20 VDD and 19 VSS straps on M9
    crossings: 2268 endpoint checks, 332 failing; table in build/eco1/crossings_before/summary.rst
+   crossings: 2268 endpoint checks, 0 failing; table in build/eco1/crossings_after/summary.rst
+   signoff 1.6d: halfmoon_dpd (block, asap7); logs in .../build_rel11/signoff/halfmoon_dpd   (stopped here)
 
 The own checks, the scan shift and the model checks read the ECO's database
 and views. The crossings before the ECO (1.0 with the allowance; 332 failing
 checks are the 163 endpoints at FF and 3 at SS, in each of the two modes)
 equal the table of round one, ``runs/eco_clock_allowance/crossings_1.0.rst``,
-line for line. The run was stopped while it timed the crossings after the
-ECO; the same script, run on the same build's netlist and SPEF outside the
-run, gave ``crossings: 2268 endpoint checks, 0 failing``
-(``runs/eco_clock_allowance/crossings_1.1.rst``).
+line for line, and the crossings after the ECO equal
+``runs/eco_clock_allowance/crossings_1.1.rst``, which the same script wrote
+from the same netlist and SPEF outside the run before. The run was stopped
+during ``signoff run signoff/halfmoon_dpd.toml --record``.
 
 On the same build, outside the run
 ----------------------------------

@@ -27,9 +27,10 @@ worst hold at FF +6.05 ps from `aclk` to `clk` and +12.09 ps from `clk` to `aclk
 `SIGNOFF PASS halfmoon_dpd_eco1: 29 passed`, with `lock` and `frozen` passing, and
 `signoff run signoff/halfmoon_dpd_eco1.toml --release` after it ended
 `SIGNOFF PASS halfmoon_dpd_eco1: 30 passed`, `record` included. The release run itself, `make signoff` at `62d8229` from an empty
-build folder in a fresh clone, built the 1.0 database, the ECO and the views and passed every own check, the scan shift, the mutant proofs and the model,
-abutment and LEF checks, but was stopped while timing the crossings, before its two sign-off runs and the hand-off
-constraint check, when this session had to land; so 1.1 is not released yet (`runs/release_62d8229.rst`). The RTL, flow and 1.0
+build folder in a fresh clone, built the 1.0 database, the ECO and the views, passed every own check, the scan shift, the mutant proofs and the model,
+abutment and LEF checks, and timed the crossings (none failing after the ECO), but was stopped during its first
+sign-off run, before the ECO's and the hand-off constraint check, when this session had to land; so 1.1 is not
+released yet (`runs/release_62d8229.rst`). The RTL, flow and 1.0
 sign-off configuration are unchanged, and `make final` still builds the 1.0 database.
 
 Release 1.0: `make signoff` at `47d7294`, in a fresh clone with an empty build folder, built the full-size
@@ -193,7 +194,7 @@ so the shorter route here is mostly the thread count.
   hanging them on the register tree, as the SRAM clock pins are, was not built.
 - **Release 1.1's release run.** `make signoff` at `62d8229` from an empty build folder in a fresh clone was
   stopped when this session landed, after its build, views, own checks, scan shift, mutant proofs, model,
-  abutment and LEF checks had passed, while it timed the crossings, and before `signoff run --record` on both
+  abutment and LEF checks and `make crossings` had passed, during 1.0's sign-off run, and before `signoff run --record` on both
   configurations and `make check-handoff-constraints` (`runs/release_62d8229.rst`). The ECO's sign-off, its
   `--release` run and the hand-off constraint check passed on the same build outside it. The clone was also
   moved from `0da8c1f` to `62d8229` during the run, before any check ran, for a parser fix in the hand-off
