@@ -212,8 +212,26 @@ built. From ``build/flow/logs/asap7/halfmoon_dpd/eco1/5_5_eco_crossings.log``:
 
 The session ran from 21:22 to 22:03 (UTC), 40 min at 14 threads (round one: 21 min), and the final stage
 (``do-finish do-gds``, the flow's extraction and report) took 8 min. As in round one, the resizer's count (339)
-and the script's count of new cells (435) differ; sign-off's ``frozen`` counts 435 cells added, so the
-difference is new cells that the resizer does not call hold buffers, which were not traced further. The
+and the script's count of new cells (435) differ; sign-off's ``frozen`` counts 435 cells added. The difference
+is the resizer's counter, not extra cells: its table's ``Buffers`` column falls from 85 at iteration 20 to 36
+at iteration 30 of the same repair, and OpenROAD's hold repair (``RepairHold::repairEndHold`` in
+``src/rsz/src/RepairHold.cc``, read in the public source, not in the installed build) sets the count to 0
+whenever it backs out a buffer that cost setup or slew, instead of taking one off. So RSZ-0032 reports only
+the buffers since the last back-out. ``eco/new_cells.tcl`` on 1.0's and the ECO's final databases of the
+release run at ``10bf9dd``, compared by ``eco/new_cells.py``, finds 435 added cells, every one a
+``BUFx2_ASAP7_75t_R`` named ``hold*``:
+
+.. code-block:: text
+
+   new_cells: 435 cells added, fillers and decaps apart
+   new_cells: master BUFx2_ASAP7_75t_R: 435
+   new_cells: unit u_set_store: 197
+   new_cells: unit u_axil_slave: 155
+   new_cells: unit top: 83
+   new_cells: 278 chains of added buffers: 194 of 1, 14 of 2, 67 of 3, 3 of 4
+
+``eco/new_cells.py`` was seen to stop on the two lists given in the wrong order (435 cells removed) and on a
+list with a line that is not four fields. The
 ``aclk to clk setup`` figure of the session is against the flow's constraints, which leave ``scan_en`` free, and
 is lower than the crossing report's.
 

@@ -120,6 +120,10 @@ so the shorter route here is mostly the thread count.
   `signoff run signoff/halfmoon_dpd_eco1.toml` passes on it with `frozen`: logic, pins, pin order, outline,
   clock tree and placement of 1.0 kept (`runs/eco_clock_allowance.rst`). `make check-handoff-constraints`
   checks that each hand-off SDC carries the allowance, and was seen to fail on a copy without it.
+- **Hold buffers counted two ways.** The ECO adds 435 cells, all `BUFx2_ASAP7_75t_R` hold buffers in 278
+  chains (`eco/new_cells.tcl`, `eco/new_cells.py`), as sign-off's `frozen` counts. The resizer's 339 is its
+  counter, which OpenROAD's hold repair sets to 0 when it backs out a buffer; its table falls from 85 to 36
+  buffers within the repair (`runs/eco_clock_allowance.rst`).
 - **Release 1.0.** `make signoff` at `47d7294` from an empty build folder in a fresh clone passed in every
   part, with SIGNOFF PASS (`runs/release_47d7294.rst`), and `make check-lef` passed on its build afterwards.
   The rebuild of its database inside the release run of 1.1 gave the same sign-off figures where they were
@@ -200,8 +204,6 @@ so the shorter route here is mostly the thread count.
   moved from `0da8c1f` to `62d8229` during the run, before any check ran, for a parser fix in the hand-off
   check. A whole release run at one commit is still to do; until then the hand-off is 1.1's views as built
   here, and `make views VIEW_SOURCE=base` rebuilds 1.0's.
-- **Hold buffers counted two ways.** The resizer reports 339 hold buffers and sign-off's `frozen` counts 435
-  cells added; the other 96 new cells were not traced (`runs/eco_clock_allowance.rst`).
 - **The ECO's setup cost between the clocks.** The hold buffers took the resets from `aclk` to `clk` from 201 to
   82 ps of setup slack at SS, beside the 92 ps of setup uncertainty with the allowance; nothing fails, but a
   larger allowance would meet it first.
