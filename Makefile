@@ -181,6 +181,17 @@ runs/floorplan_%.png: $(RESULTS)/6_final.odb flow/picture/floorplan_cells.tcl fl
 	PICTURE_DB=$< PICTURE_CELLS=$(PICTURE_CELLS) openroad -exit -no_init -no_splash flow/picture/floorplan_cells.tcl
 	$(PYTHON_EXE) flow/picture/floorplan_picture.py $(PICTURE_CELLS) $@ $*
 
+# The same picture of the ECO's final database, with the cells that the ECO added to 1.0's drawn over it
+.PHONY: picture-eco
+picture-eco: runs/floorplan_$(COMMIT)_eco1.png
+
+runs/floorplan_%_eco1.png: $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb eco/new_cells.tcl \
+		flow/picture/floorplan_cells.tcl flow/picture/floorplan_picture.py
+	ODB=$(RESULTS)/6_final.odb OUT=$(ECO_DIR)/cells_1.0.txt openroad -exit -no_init -no_splash eco/new_cells.tcl
+	PICTURE_DB=$< PICTURE_BEFORE=$(ECO_DIR)/cells_1.0.txt PICTURE_CELLS=$(ECO_DIR)/floorplan_cells.txt \
+		openroad -exit -no_init -no_splash flow/picture/floorplan_cells.tcl
+	$(PYTHON_EXE) flow/picture/floorplan_picture.py $(ECO_DIR)/floorplan_cells.txt $@ "$*, clock allowance ECO"
+
 # Hand-off views
 include flow/views.mk
 

@@ -15,6 +15,19 @@ puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 # Macros and cells
 # Taps, fillers and decaps are left out. Cells that the flow added at the top (clock tree, hold and repair
 # buffers) have no unit in their names.
+# With PICTURE_BEFORE, a list of an earlier database's instances (eco/new_cells.tcl), a cell that is not in it is
+# drawn as added by the ECO.
+set before {}
+if {[info exists ::env(PICTURE_BEFORE)]} {
+    set list [open $::env(PICTURE_BEFORE)]
+    while {[gets $list line] >= 0} {
+        dict set before [lindex [split $line " "] 0] 1
+    }
+    close $list
+    if {[dict size $before] == 0} {
+        error "$::env(PICTURE_BEFORE) lists no instance"
+    }
+}
 set units {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -26,7 +39,9 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
-    if {[regexp {^(u_[a-z_]+)/} $name -> unit]} {
+    if {[dict size $before] && ![dict exists $before [$inst getName]]} {
+        set unit eco
+    } elseif {[regexp {^(u_[a-z_]+)/} $name -> unit]} {
     } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer|aclk|clk)} $name]} {
         set unit clock
     } else {

@@ -47,6 +47,16 @@ with open(cells_path) as handle:
             macros.append((words[1], [int(word) * scale for word in words[3:]]))
         elif words[0] == "pin":
             pins[words[1]] = (words[2], [int(word) * scale for word in words[3:]])
+# Cells that an ECO added (PICTURE_BEFORE in floorplan_cells.tcl) are drawn last, each 1.6 um wide so that one
+# buffer shows at the picture's scale.
+eco_size = 1.6
+if cells.get("eco"):
+    units["eco"] = ("#e00000", f"added by the ECO, each drawn {eco_size} um wide")
+    grown = []
+    for x0, y0, x1, y1 in cells["eco"]:
+        x, y, half = (x0 + x1) / 2, (y0 + y1) / 2, eco_size * 1000 / 2
+        grown.append([x - half, y - half, x + half, y + half])
+    cells["eco"] = grown
 unknown = set(cells) - set(units)
 if unknown:
     sys.exit(f"{cells_path}: no colour for {', '.join(sorted(unknown))}")
