@@ -187,6 +187,7 @@ picture-eco: runs/floorplan_$(COMMIT)_eco1.png
 
 runs/floorplan_%_eco1.png: $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb eco/new_cells.tcl \
 		flow/picture/floorplan_cells.tcl flow/picture/floorplan_picture.py
+	mkdir -p $(ECO_DIR)
 	ODB=$(RESULTS)/6_final.odb OUT=$(ECO_DIR)/cells_1.0.txt openroad -exit -no_init -no_splash eco/new_cells.tcl
 	PICTURE_DB=$< PICTURE_BEFORE=$(ECO_DIR)/cells_1.0.txt PICTURE_CELLS=$(ECO_DIR)/floorplan_cells.txt \
 		openroad -exit -no_init -no_splash flow/picture/floorplan_cells.tcl
