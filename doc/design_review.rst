@@ -237,3 +237,4 @@ run. Bench runs are named by their plusargs in ``design.json``.
      - ``runs/eco_clock_allowance.rst``: crossings of 1.0 and of the ECO by
        direction and kind (``make crossings``), and the sign-off run of the
        ECO's database, built by the release run of 1.1 at ``62d8229``
+       and again by the one at ``10bf9dd`` (``runs/release_10bf9dd.rst``)

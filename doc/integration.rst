@@ -11,8 +11,9 @@ no routing between them. The ports and registers are specified in
 *Halfmoon-DPD ports and registers*.
 
 The figures of the clocks, the clock allowance and the models' clock arcs
-are from the build of the release run of 1.1 at ``62d8229`` (the ECO's
-database, written into the views by ``make views``). The others are from the
+are from the release run of 1.1 at ``10bf9dd`` (the ECO's database,
+written into the views by ``make views``); the build of ``62d8229`` gave the
+same figures. The others are from the
 release run of 1.0 at ``47d7294`` (``make signoff`` from an empty build
 folder, which ended in SIGNOFF PASS), read from its LEF, Liberty models,
 constraints, own checks and sign-off output, unless another run is named;
@@ -220,7 +221,7 @@ derates and their ``BUFx2_ASAP7_75t_L`` driver on the pin.
      - 170, 35
 
 These are the figures of the ECO's database in the release run of 1.1 at
-``62d8229``; the ECO added no clock cell, and its rerouted nets moved them by
+``10bf9dd``; the ECO added no clock cell, and its rerouted nets moved them by
 less than 1 ps from 1.0's (331.1 ps and 40.1 ps for ``clk`` at SS).
 
 The chip's timing sees the insertion delay through the Liberty models, whose
@@ -228,7 +229,7 @@ clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 They are written without the driver on the clock pin, since the chip's own
 tree drives it, and they read lower than the check above. The rest of the
 difference was not traced. The table gives the arcs of the models of the
-release run of 1.1 at ``62d8229``, written from the ECO's database, as
+release run of 1.1 at ``10bf9dd``, written from the ECO's database, as
 ``checks/clock_tree_arcs.py`` reads them from the models (``python3
 checks/clock_tree_arcs.py build/views OUT.rst`` writes this table). The
 ECO added no clock cell; the models written the same way from the rebuilt
@@ -303,7 +304,7 @@ instance the following.
   asked for the two pins within 3 ps instead.
 
   With the allowance, the worst slacks of the paths between the two clocks on
-  the release run of 1.1 at ``62d8229`` (``make crossings``, each path's own slack, not
+  the release run of 1.1 at ``10bf9dd`` (``make crossings``, each path's own slack, not
   the block's worst) are:
 
   .. list-table::

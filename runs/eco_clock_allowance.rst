@@ -332,8 +332,9 @@ copy of ``62d8229`` beside the locked limits, on the release run's build, ended
 Not run
 =======
 
-Round one's list (kept below) is settled by round two and the release run, except where
-``runs/release_62d8229.rst`` says otherwise. ``insert_buffer`` on single endpoints was not needed and not tried.
+Round one's list (kept below) is settled by round two and the release run at ``10bf9dd``
+(``runs/release_10bf9dd.rst``), which repeated the ECO with the same log lines, the same crossing tables and
+the same sign-off figures. ``insert_buffer`` on single endpoints was not needed and not tried.
 
 Round one, not run at the time
 ------------------------------

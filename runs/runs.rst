@@ -279,3 +279,12 @@ area, standard cells and macros, with its utilization of the core.
      - 1.0: 70.0 min at 14 threads, 36.2 GB; ECO: 954, 234, 195, 0 (session 40 min)
      - 13,665 (sign-off)
      - ``release_62d8229.rst``, ``eco_clock_allowance.rst``; ECO SIGNOFF PASS, 30 passed with --release; release run stopped before its sign-off runs
+   * - ``10bf9dd``, release 1.1
+     - ``make signoff`` from an empty build folder: 1.0, the ECO, views, own checks, both sign-off runs
+     - +5.565 (sign-off)
+     - 0
+     - +6.05 at FF with the 65 ps allowance (sign-off); 435 cells added, 841 nets rerouted
+     - 0
+     - 1.0: 64.2 min at 14 threads, 36.5 GB; ECO: 954, 234, 195, 0 (session 37.6 min)
+     - 13,665 (sign-off)
+     - ``release_10bf9dd.rst``; SIGNOFF PASS on both configurations, ``make`` exit 0; ECO 30 passed with --release

@@ -13,7 +13,7 @@ names, the standard cells coloured by unit and the pin groups. Made by `make pic
 (`flow/picture/floorplan_cells.tcl` and `flow/picture/floorplan_picture.py`). The routed layout is in
 `runs/layout_47d7294.png`.*
 
-**Status: Release 1.0 at `47d7294`; release 1.1 signed off at `62d8229`, its release run not complete.**
+**Status: Release 1.1 at `10bf9dd`, signed off; release 1.0 at `47d7294`.**
 Release 1.1 is release 1.0 with a clock allowance between `clk` and `aclk`. The specification (Clocking)
 derives how far `aclk` may arrive before or after `clk` at an instance's pins from the chip's divider and its
 unshared branches with 5% OCV: 65 ps each way (`eco/allowance.sh`). Both modes' constraints and the hand-off SDC
@@ -22,16 +22,20 @@ carry it as inter-clock uncertainty (`eco/clock_allowance.sdc`), and the integra
 endpoints between the clocks, by up to 62 ps. The ECO (`eco/eco.tcl`, `make eco1`) adds 435 hold buffers to
 the 1.0 database and reroutes 841 nets, with every cell of 1.0 in place, and leaves no crossing path failing:
 worst hold at FF +6.05 ps from `aclk` to `clk` and +12.09 ps from `clk` to `aclk`
-(`runs/eco_clock_allowance.rst`). On the ECO's database, built by the release run at `62d8229`,
-`signoff run signoff/halfmoon_dpd_eco1.toml --record` from a working copy beside the locked limits ended
-`SIGNOFF PASS halfmoon_dpd_eco1: 29 passed`, with `lock` and `frozen` passing, and
-`signoff run signoff/halfmoon_dpd_eco1.toml --release` after it ended
-`SIGNOFF PASS halfmoon_dpd_eco1: 30 passed`, `record` included. The release run itself, `make signoff` at `62d8229` from an empty
-build folder in a fresh clone, built the 1.0 database, the ECO and the views, passed every own check, the scan shift, the mutant proofs and the model,
-abutment and LEF checks, and timed the crossings (none failing after the ECO), but was stopped during its first
-sign-off run, before the ECO's and the hand-off constraint check, when this session had to land; so 1.1 is not
-released yet (`runs/release_62d8229.rst`). The RTL, flow and 1.0
-sign-off configuration are unchanged, and `make final` still builds the 1.0 database.
+(`runs/eco_clock_allowance.rst`). The release run, `make signoff` at `10bf9dd` from an empty build folder in a
+fresh clone, rebuilt the 1.0 database, applied the ECO, wrote the views from it, passed every own check, the
+scan shift, the mutant proofs, the model, abutment, LEF and hand-off constraint checks, and ended with
+`SIGNOFF PASS halfmoon_dpd: 27 passed` and `SIGNOFF PASS halfmoon_dpd_eco1: 28 passed` and `make` exit 0
+after 4 h 53 min. `signoff run signoff/halfmoon_dpd_eco1.toml --release` on its build, from a working copy beside
+the locked limits, ended `SIGNOFF PASS halfmoon_dpd_eco1: 30 passed`, `lock`, `frozen` and `record` included
+(`runs/release_10bf9dd.rst`). The RTL, flow and 1.0 sign-off configuration are unchanged, and `make final`
+still builds the 1.0 database.
+
+![The ECO's final database at 10bf9dd, with the 435 cells that the ECO added in red](runs/floorplan_10bf9dd_eco1.png)
+
+*The ECO's final database of the release run at `10bf9dd`: the 435 hold buffers that the ECO added (red, each
+drawn 1.6 um wide) sit at the AXI4-Lite slave and the north end of the set store, where the paths between the
+two clocks are. Made by the commands of `make picture-eco`.*
 
 Release 1.0: `make signoff` at `47d7294`, in a fresh clone with an empty build folder, built the full-size
 block (107,488 synthesized cells, 120,516 placed, five SRAMs) to the GDS at the specification's clock, wrote
@@ -64,12 +68,12 @@ constraints, the resets and their order, and which figures rest on the typical-o
 
 The 1.0 figures are from the release run at `47d7294` (`runs/release_47d7294.rst`): `make signoff` from an empty
 build folder in a fresh clone, and its `signoff run --record`, whose figures are in `runs/signoff.csv`. The 1.1
-figures are from the build of the release run at `62d8229` (`runs/release_62d8229.rst`): its own checks, and
-`signoff run signoff/halfmoon_dpd_eco1.toml --record` on its build from a working copy beside the locked limits
-(`halfmoon_dpd_eco1` in `runs/signoff.csv`). SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every
+figures are from the release run at `10bf9dd` (`runs/release_10bf9dd.rst`): its own checks and its
+`signoff run signoff/halfmoon_dpd_eco1.toml --record` (`halfmoon_dpd_eco1` in `runs/signoff.csv`). The build of
+`62d8229` gave the same figures. SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every
 figure through an SRAM is an estimate.
 
-| Target | Specification | 1.0, `47d7294` | 1.1, `62d8229` | Run |
+| Target | Specification | 1.0, `47d7294` | 1.1, `10bf9dd` | Run |
 |---|---|---|---|---|
 | Throughput | one sample per 6 clocks | 6 clocks | 6 clocks | bench `workload` in `signoff run` |
 | Latency, fixed, sample in to out | at most 44 clocks | 39 clocks for every sample, also after a reset of `rst_n` alone with TVALID held, when `rst_n` ends on the source's cadence | 39 clocks, same runs | bench `workload` and `reset_held_stream` |
@@ -88,7 +92,7 @@ figure through an SRAM is an estimate.
 | Power, workload at TT | no limit | 75.8 mW (Liberty figures for the SRAMs) | 75.8 mW | `signoff` power |
 | Liberty models against the routed block | within 10 ps | every arc within 10 ps at SS, TT and FF, worst 1.8 ps, with the early companion models for the clock-to-output minimum | every arc within 10 ps, worst 1.8 ps at SS, 1.6 at TT, 1.5 at FF | `make check-models` |
 | Two-instance abutment, capture bus | setup and hold at SS and FF | passes: worst setup 356.8 ps at SS, worst hold 85.7 ps at FF | passes: worst setup 356.8 ps at SS, worst hold 85.8 ps at FF | `make check-abutment` |
-| Hand-off constraints in plain OpenSTA | same worst slacks as sign-off within 1 ps | passes in both modes at SS, TT and FF, worst difference 0.4 ps | passes in both modes at SS, TT and FF with the allowance in the file, worst difference 0.4 ps (run on the release build outside the release run) | `make check-handoff-constraints` |
+| Hand-off constraints in plain OpenSTA | same worst slacks as sign-off within 1 ps | passes in both modes at SS, TT and FF, worst difference 0.4 ps | passes in both modes at SS, TT and FF with the allowance in the file, worst difference 0.4 ps | `make check-handoff-constraints` |
 | Scan shift through eight chains | every chain shifts | passes, 256 bits through each chain of the final netlist | passes, 256 bits through each chain of the ECO's netlist | `checks/scan_shift.sh` |
 
 ### Against the release run at 4dee4c6
@@ -124,6 +128,10 @@ so the shorter route here is mostly the thread count.
   chains (`eco/new_cells.tcl`, `eco/new_cells.py`), as sign-off's `frozen` counts. The resizer's 339 is its
   counter, which OpenROAD's hold repair sets to 0 when it backs out a buffer; its table falls from 85 to 36
   buffers within the repair (`runs/eco_clock_allowance.rst`).
+- **Release 1.1.** `make signoff` at `10bf9dd` from an empty build folder in a fresh clone passed in every part,
+  `make check-lef` and the hand-off constraint check included, with SIGNOFF PASS on both configurations, and
+  `--release` passed on the ECO's configuration with `lock` (`runs/release_10bf9dd.rst`). In that clone `lock`
+  reads not applicable, having no locked limits beside it; the ECO's `--record` therefore counts 28 there.
 - **Release 1.0.** `make signoff` at `47d7294` from an empty build folder in a fresh clone passed in every
   part, with SIGNOFF PASS (`runs/release_47d7294.rst`), and `make check-lef` passed on its build afterwards.
   The rebuild of its database inside the release run of 1.1 gave the same sign-off figures where they were
@@ -196,14 +204,6 @@ so the shorter route here is mostly the thread count.
   of M2 and M3 for that band alone, was not tried. Two routing runs can't share the machine.
 - **Clock insertion delay** still needs the ECO's SLVT clock pass. Holding the 28 clock gates out of the tree and
   hanging them on the register tree, as the SRAM clock pins are, was not built.
-- **Release 1.1's release run.** `make signoff` at `62d8229` from an empty build folder in a fresh clone was
-  stopped when this session landed, after its build, views, own checks, scan shift, mutant proofs, model,
-  abutment and LEF checks and `make crossings` had passed, during 1.0's sign-off run, and before `signoff run --record` on both
-  configurations and `make check-handoff-constraints` (`runs/release_62d8229.rst`). The ECO's sign-off, its
-  `--release` run and the hand-off constraint check passed on the same build outside it. The clone was also
-  moved from `0da8c1f` to `62d8229` during the run, before any check ran, for a parser fix in the hand-off
-  check. A whole release run at one commit is still to do; until then the hand-off is 1.1's views as built
-  here, and `make views VIEW_SOURCE=base` rebuilds 1.0's.
 - **The ECO's setup cost between the clocks.** The hold buffers took the resets from `aclk` to `clk` from 201 to
   82 ps of setup slack at SS, beside the 92 ps of setup uncertainty with the allowance; nothing fails, but a
   larger allowance would meet it first.
@@ -211,8 +211,6 @@ so the shorter route here is mostly the thread count.
 - **The hand-off constraints need the kit's sequential libraries read without the clock gates' condition**
   `(ENA) + (!ENA * SE)`, as `checks/handoff_constraints.tcl` does, or OpenSTA leaves 1,446 scan inputs
   unconstrained in shift mode.
-- **`make check-lef`** joined `make signoff` after the release commit. It was run on the release build and
-  passed, but not inside a whole release run.
 - **DRC** is read on sampled windows: the deck runs on 66 of the die's 330 windows that `signoff` draws.
 - **CI time** is near its 20 minute aim when another run shares the machine.
 
