@@ -117,7 +117,7 @@ Lines of the run (``make signoff`` output), in its order:
    signoff 1.6d: halfmoon_dpd (block, asap7); logs in build/signoff/halfmoon_dpd
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (line shortened here: no locked limits beside the clone, so nothing was compared)
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 91 s
    PASS  placement    4 of 4 items passed, 92 s
@@ -152,7 +152,7 @@ Lines of the run (``make signoff`` output), in its order:
    SIGNOFF PASS halfmoon_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    signoff 1.6d: halfmoon_dpd_eco1 (block, asap7); logs in build/signoff/halfmoon_dpd_eco1
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (line shortened here: no locked limits beside the clone, so nothing was compared)
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 116 s
    PASS  size         2 of 2 items passed, 116 s

@@ -104,7 +104,7 @@ Each check's line from ``signoff run signoff/halfmoon_dpd.toml --record``::
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (line shortened here: no locked limits beside the clone, so nothing was compared)
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed, 87 s
   PASS  size         2 of 2 items passed, 95 s
