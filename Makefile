@@ -3,8 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_CONFIG = flow/config.mk
 WORK = build/flow
-RESULTS = $(WORK)/results/asap7/halfmoon_dpd/base
-STAMPS = $(WORK)/stamps
+# Release 1.2 is built in a flow variant of its own. Releases 1.0 and 1.1 are built from their release commit
+# (README, Releases): the head builds no database under their variants' names.
+VARIANT = r12
+RESULTS = $(WORK)/results/asap7/halfmoon_dpd/$(VARIANT)
+STAMPS = $(WORK)/stamps/$(VARIANT)
 VIEWS = build/views
 export FLOW_HOME DESIGN_CONFIG
 
@@ -14,7 +17,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # ORFS runs its steps of one target in order, also when make runs targets side by side (make -j).
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK) \
-	NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
+	FLOW_VARIANT=$(VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 STAMP = flow/stamp
 
 .PHONY: all synth floorplan place cts route eco final signoff ci-flow clean test FORCE
@@ -97,22 +100,37 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell
 
-# Timing ECO on the routed and filled database, by threshold swaps alone (flow/eco.tcl)
-# Timing before and after is extracted in sessions of their own, because extraction drops the router's patches
-# from the database in memory. The database after the ECO is the one that the GDS is made from.
+# Timing ECO on the routed and filled database, by threshold swaps alone (flow/eco.tcl), then the hold ECO
+# (flow/hold_eco.tcl) with hold buffers where the extracted block still misses hold
+# Timing before and after the swaps is extracted in sessions of their own, because extraction drops the router's
+# patches from the database in memory. The hold ECO reads the extraction after the swaps, and its database is the
+# one that the GDS is made from.
 eco: $(RESULTS)/5_route.odb
 
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
 	@$(STAMP) eco $@ $< flow/eco.tcl flow/eco_timing.tcl 'DONT_USE_CELLS=$(DONT_USE)'
 
-$(RESULTS)/5_route.odb: $(STAMPS)/eco
+$(RESULTS)/5_4_swap.odb: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before ECO_DB=5_3_fillcell.odb \
 		ECO_NAME=5_4_eco_before
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell.odb \
-		ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after ECO_DB=5_route.odb \
+		ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_4_swap.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after ECO_DB=5_4_swap.odb \
 		ECO_NAME=5_4_eco_after
-	$(ORFS) do-5_route.sdc
+
+# The hold ECO routes with as many threads as the flow's detailed routing.
+HOLD_ECO_SDC = constraints/halfmoon_dpd_flow.sdc
+HOLD_ECO_TARGET_SDC = eco/hold_repair_target.sdc
+HOLD_ECO_ALLOWANCE_SDC = eco/clock_allowance.sdc
+
+$(STAMPS)/hold_eco: $(RESULTS)/5_4_swap.odb FORCE
+	@$(STAMP) hold_eco $@ $< $(RESULTS)/5_4_eco_after.spef flow/hold_eco.tcl $(HOLD_ECO_SDC) constraints/halfmoon_dpd_func.sdc \
+		$(HOLD_ECO_TARGET_SDC) $(HOLD_ECO_ALLOWANCE_SDC) flow/global_route_layers.tcl 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(RESULTS)/5_route.odb: $(STAMPS)/hold_eco
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco \
+		ECO_START=$(abspath $(RESULTS)/5_4_swap.odb) ECO_SPEF=$(abspath $(RESULTS)/5_4_eco_after.spef) \
+		ECO_SDC='$(HOLD_ECO_SDC)' ECO_HOLD_TARGET_SDC=$(HOLD_ECO_TARGET_SDC) ECO_ALLOWANCE_SDC=$(HOLD_ECO_ALLOWANCE_SDC)
 
 # GDS
 final: $(RESULTS)/6_final.gds
@@ -123,49 +141,16 @@ $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 
-# Release 1.1: the ECO of the clock allowance on the final database of 1.0
-# Hold buffers on the paths between clk and aclk (eco/eco.tcl), in a flow variant of its own, whose final stage
-# writes the GDS, netlist and extraction as the 1.0 flow does. The release's views and checks are made from it.
-ECO_VARIANT = eco1
-ECO_RESULTS = $(WORK)/results/asap7/halfmoon_dpd/$(ECO_VARIANT)
-ECO_ALLOWANCE_SDC = eco/clock_allowance.sdc
-ECO_SDC = constraints/halfmoon_dpd_flow.sdc $(ECO_ALLOWANCE_SDC)
-ECO_HOLD_TARGET_SDC = eco/hold_repair_target.sdc
-ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-# The ECO's detailed routing takes as many threads as the flow's.
-ECO_THREADS = $(ROUTE_THREADS)
-ECO_DIR = build/eco1
+# Paths between the two clocks with the allowance, in func and shift mode at SS and FF, on the final database
+ECO_DIR = build/eco
+.PHONY: crossings
+crossings: $(ECO_DIR)/crossings/summary.rst
 
-.PHONY: eco1 crossings
-eco1: $(ECO_RESULTS)/6_final.gds
-
-$(STAMPS)/eco1: $(RESULTS)/6_final.gds FORCE
-	@$(STAMP) eco1 $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef eco/eco.tcl $(ECO_SDC) \
-		$(ECO_HOLD_TARGET_SDC) constraints/halfmoon_dpd_func.sdc flow/global_route_layers.tcl 'DONT_USE_CELLS=$(DONT_USE)'
-
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco1
-	$(ORFS_ECO) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_crossings \
-		ECO_START=$(abspath $(RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) ECO_SDC='$(ECO_SDC)' \
-		ECO_HOLD_TARGET_SDC=$(ECO_HOLD_TARGET_SDC) ECO_ALLOWANCE_SDC=$(ECO_ALLOWANCE_SDC)
-
-$(STAMPS)/eco1_final: $(ECO_RESULTS)/5_route.odb FORCE
-	@$(STAMP) eco1_final $@ $< 'DONT_USE_CELLS=$(DONT_USE)'
-
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco1_final
-	$(ORFS_ECO) do-finish do-gds
-
-# Paths between the two clocks with the allowance, on 1.0 and on the ECO, in func and shift mode at SS and FF
-crossings: $(ECO_DIR)/crossings_before/summary.rst $(ECO_DIR)/crossings_after/summary.rst
-
-$(ECO_DIR)/crossings_before/summary.rst: $(RESULTS)/6_final.gds eco/crossings.sh eco/crossings.tcl \
+$(ECO_DIR)/crossings/summary.rst: $(RESULTS)/6_final.gds eco/crossings.sh eco/crossings.tcl \
 		eco/crossings_summary.py eco/clock_allowance.sdc
 	eco/crossings.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(@D)
 
-$(ECO_DIR)/crossings_after/summary.rst: $(ECO_RESULTS)/6_final.gds eco/crossings.sh eco/crossings.tcl \
-		eco/crossings_summary.py eco/clock_allowance.sdc
-	eco/crossings.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(@D)
-
-# Derivation of the allowance (Halfmoon-DPD specification, Clocking)
+# Derivation of the allowance (Halfmoon-DPD specification, Clocking), which fails below 65 ps
 $(ECO_DIR)/allowance.txt: eco/allowance.sh eco/allowance.tcl
 	eco/allowance.sh $(@D)/allowance
 
@@ -181,43 +166,31 @@ runs/floorplan_%.png: $(RESULTS)/6_final.odb flow/picture/floorplan_cells.tcl fl
 	PICTURE_DB=$< PICTURE_CELLS=$(PICTURE_CELLS) openroad -exit -no_init -no_splash flow/picture/floorplan_cells.tcl
 	$(PYTHON_EXE) flow/picture/floorplan_picture.py $(PICTURE_CELLS) $@ $*
 
-# The same picture of the ECO's final database, with the cells that the ECO added to 1.0's drawn over it
-.PHONY: picture-eco
-picture-eco: runs/floorplan_$(COMMIT)_eco1.png
-
-runs/floorplan_%_eco1.png: $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb eco/new_cells.tcl \
-		flow/picture/floorplan_cells.tcl flow/picture/floorplan_picture.py
-	mkdir -p $(ECO_DIR)
-	ODB=$(RESULTS)/6_final.odb OUT=$(ECO_DIR)/cells_1.0.txt openroad -exit -no_init -no_splash eco/new_cells.tcl
-	PICTURE_DB=$< PICTURE_BEFORE=$(ECO_DIR)/cells_1.0.txt PICTURE_CELLS=$(ECO_DIR)/floorplan_cells.txt \
-		openroad -exit -no_init -no_splash flow/picture/floorplan_cells.tcl
-	$(PYTHON_EXE) flow/picture/floorplan_picture.py $(ECO_DIR)/floorplan_cells.txt $@ "$*, clock allowance ECO"
-
 # Hand-off views
 include flow/views.mk
 
 # Sign-off, after everything else, with the project's own checks beside it
-# Every part runs even when another fails, and any failure fails the target. Release 1.0's database is signed off
-# with its own configuration, and the ECO's database (release 1.1), from which the views and the own checks are
-# made, with the ECO's. Each sign-off run writes its figures to runs/signoff.csv, and the hand-off constraints are
-# timed against the ECO's last.
-signoff: final eco1 views
+# Every part runs even when another fails, and any failure fails the target. The final database of release 1.2 is
+# signed off with its own configuration, which writes its figures to runs/signoff.csv, and the hand-off
+# constraints are timed against that run last. The allowance's derivation fails below the 65 ps that every mode's
+# constraints carry.
+signoff: final views
 	status=0; \
 	$(MAKE) -k check-own || status=1; \
 	checks/scan_shift.sh $(VIEW_RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || status=1; \
 	checks/mutant_equivalence/run.sh || status=1; \
 	$(MAKE) -k check-models check-abutment check-lef || status=1; \
-	$(MAKE) crossings || status=1; \
-	signoff run signoff/halfmoon_dpd.toml --record || status=1; \
-	signoff run signoff/halfmoon_dpd_eco1.toml --record || status=1; \
+	$(MAKE) crossings $(ECO_DIR)/allowance.txt || status=1; \
+	signoff run signoff/halfmoon_dpd_r12.toml --record || status=1; \
 	$(MAKE) check-handoff-constraints || status=1; \
 	exit $$status
 
 # Own checks of the targets that sign-off doesn't judge, each figure in build/checks/NAME.txt
-# Every one runs even when another fails. They read the databases and build nothing: the views' database (the
-# ECO's, unless VIEW_SOURCE=base), and for the utilization the floorplan of release 1.0, which the ECO keeps.
+# Every one runs even when another fails. They read the databases and build nothing: the final database, and for
+# the utilization the floorplan.
 CHECKS = build/checks
-OWN_CHECKS = check-clock-tree check-clock-tree-fast check-clock-leaf-layers check-slvt-share check-utilization
+OWN_CHECKS = check-clock-tree check-clock-tree-fast check-clock-leaf-layers check-slvt-share check-utilization \
+	check-scan-hold-buffers check-slvt-count check-scan-chain-length
 .PHONY: check-own $(OWN_CHECKS)
 check-own:
 	$(MAKE) -k $(OWN_CHECKS)
@@ -240,6 +213,25 @@ check-slvt-share:
 	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/slvt_share.tcl RUN_LOG_NAME_STEM=check_slvt_share \
 		CHECK_FIGURES=$(CHECKS)/slvt_share.txt
 
+# Release 1.2's targets that sign-off doesn't compute, on the final database
+check-scan-hold-buffers:
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/scan_hold_buffers.tcl RUN_LOG_NAME_STEM=check_scan_hold_buffers \
+		CHECK_FIGURES=$(CHECKS)/scan_hold_buffers.txt
+
+check-slvt-count:
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/slvt_count.tcl RUN_LOG_NAME_STEM=check_slvt_count \
+		CHECK_FIGURES=$(CHECKS)/slvt_count.txt
+
+check-scan-chain-length:
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/scan_chain_length.tcl RUN_LOG_NAME_STEM=check_scan_chain_length \
+		CHECK_FIGURES=$(CHECKS)/scan_chain_length.txt
+
+# The frozen start, written again from release 1.1's final database (FROZEN_START_DB), which the head doesn't
+# build; the DEF is committed
+.PHONY: frozen-start
+frozen-start:
+	openroad -exit -no_init -no_splash flow/frozen_start/write_start.tcl
+
 check-utilization:
 	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
 		CHECK_FIGURES=$(CHECKS)/utilization.txt UTILIZATION_CHECK_DB=$(RESULTS)/2_floorplan.odb
@@ -255,7 +247,7 @@ test-model:
 	python3 -m pytest -q tests
 
 test-signoff:
-	signoff run signoff/halfmoon_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/tests
+	signoff run signoff/halfmoon_dpd_r12.toml --only lock,design,bench,coverage,mutants --out build/signoff/tests
 
 test-four-state:
 	checks/four_state.sh
@@ -265,7 +257,7 @@ test-mutant-equivalence:
 	checks/mutant_equivalence/run.sh
 
 test-early: ci-flow
-	signoff run signoff/halfmoon_dpd.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run signoff/halfmoon_dpd_r12.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 test-floorplan: ci-flow
 	$(ORFS) run RUN_SCRIPT=flow/floorplan/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

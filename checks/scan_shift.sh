@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The netlist and the flow's chain report beside it may be given in place of the final ones
-results=build/flow/results/asap7/halfmoon_dpd/base
+results=build/flow/results/asap7/halfmoon_dpd/r12
 netlist=${1:-$results/6_final.v}
 report=${2:-$(dirname "$netlist")/scan_chains.txt}
 simulator=${SCAN_SHIFT_SIMULATOR:-verilator}

@@ -6,13 +6,14 @@
 # database of 6a48255 went through the global router's incremental mode, and the wires of 1,786 nets on the
 # swapped cells were gone (runs/eco_routed.rst).
 #
-# Four passes, each until nothing is left to do or nothing can be swapped:
+# Five passes, each until nothing is left to do or nothing can be swapped:
 #   clock: while the latest clk sink at the slow corner is later than the insertion target and one of the tree
 #          builder's delay buffers (delaybuf_*) stands above it, the clock buffers and clock gates from the
 #          nearest such buffer down go to SLVT, so only the sinks below it come earlier;
 #   setup: every cell on a path under the setup margin goes one flavour faster (RVT to LVT, LVT to SLVT),
 #          unless a pin of the cell has less hold slack than the hold guard;
 #   hold:  cells on a path under the hold margin go one flavour slower, where their setup slack allows;
+#   recovery: SLVT cells with ample setup slack on every pin go back to LVT (from release 1.2);
 #   slew:  the driver of each data pin over its slew limit goes one flavour faster, where hold allows.
 # Outside the clock pass, cells that drive clock nets, clock gates and SRAMs are left alone, so the tree's
 # arrivals don't move.
@@ -320,6 +321,47 @@ for {set round 1} {$round <= 6} {incr round} {
         setup hold
 }
 
+# Recovery
+# SLVT cells that their slack doesn't need go back to LVT: every pin of the cell has at least recover_guard of
+# setup slack. A cell slows by a few ps at SS, and a path may hold several such cells, so after each round every
+# cell of the round on a path under the setup margin goes back to SLVT, until no such path is left. Slower cells
+# only gain hold.
+set recover_guard 60.0
+set recovered 0
+for {set round 1} {$round <= 2} {incr round} {
+    set chosen [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]] || ![swappable $inst]} continue
+        if {[cell_slack $inst max] < $recover_guard} continue
+        dict set chosen [$inst getName] [list $inst [$inst getMaster] [flavour_neighbour [$inst getMaster] -1]]
+    }
+    if {![dict size $chosen]} break
+    dict for {name choice} $chosen {
+        lassign $choice inst fast slow
+        $inst swapMaster $slow
+    }
+    set kept [dict size $chosen]
+    for {set undo 1} {$undo <= 6} {incr undo} {
+        set path_ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $setup_margin]
+        if {![llength $path_ends]} break
+        set back 0
+        foreach inst [path_candidates $path_ends] {
+            set name [$inst getName]
+            if {![dict exists $chosen $name]} continue
+            lassign [dict get $chosen $name] inst fast slow
+            if {[$inst getMaster] ne $slow} continue
+            $inst swapMaster $fast
+            incr back
+        }
+        incr kept -$back
+        if {!$back} break
+    }
+    incr recovered $kept
+    lassign [report_state "recovery round $round, $kept of [dict size $chosen] SLVT cells to LVT"] setup hold
+    if {$kept < 100} break
+}
+
 # Slew
 # The driver of each net with a pin over its limit at either corner goes one flavour faster.
 set swapped_slew 0
@@ -379,8 +421,8 @@ foreach inst [$block getInsts] {
 if {[dict size $original] != [llength [$block getInsts]]} {
     utl::error FLW 949 "the ECO removed cells"
 }
-utl::info FLW 942 [format "%d cells in another threshold flavour (%d clock cells, %d moves for setup, %d for hold, %d for slew)" \
-    $swapped $swapped_clock $swapped_setup $swapped_hold $swapped_slew]
+utl::info FLW 942 [format "%d cells in another threshold flavour (%d clock cells, %d moves for setup, %d for hold, %d SLVT cells recovered, %d for slew)" \
+    $swapped $swapped_clock $swapped_setup $swapped_hold $recovered $swapped_slew]
 report_state final
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -5,25 +5,13 @@ VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS)/halfmoon_dpd_%.lib) $(VIEW_CORNERS:%=$(V
 VIEW_COPIES = $(VIEWS)/halfmoon_dpd.gds $(VIEWS)/halfmoon_dpd.v $(VIEWS)/halfmoon_dpd.spef \
 	$(VIEWS)/halfmoon_dpd_func.sdc $(VIEWS)/halfmoon_dpd_shift.sdc
 VIEW_SCRIPT = flow/views/write_views.tcl
-# Release 1.1: the views are written from the database of the clock allowance ECO (flow variant eco1), and each
-# mode's hand-off SDC carries the allowance (Halfmoon-DPD specification, Clocking). The models are written from the
-# functional SDC alone, since the allowance is on paths between the block's own clocks, which a model has not.
-# VIEW_SOURCE=base writes the views of release 1.0 from its database, without the allowance.
-VIEW_SOURCE ?= eco1
-ifeq ($(VIEW_SOURCE),eco1)
-VIEW_RESULTS = $(ECO_RESULTS)
-VIEW_ORFS = $(ORFS_ECO)
-VIEW_ALLOWANCE = eco/clock_allowance.sdc
-VIEW_SIGNOFF_REPORT = build/signoff/halfmoon_dpd_eco1/report.json
-else ifeq ($(VIEW_SOURCE),base)
-VIEWS = build/views_1.0
+# The views are written from the final database, and each mode's hand-off SDC carries the clock allowance
+# (Halfmoon-DPD specification, Clocking). The models are written from the functional SDC alone, since the allowance
+# is on paths between the block's own clocks, which a model has not.
 VIEW_RESULTS = $(RESULTS)
 VIEW_ORFS = $(ORFS)
-VIEW_ALLOWANCE =
-VIEW_SIGNOFF_REPORT = build/signoff/halfmoon_dpd/report.json
-else
-$(error VIEW_SOURCE is $(VIEW_SOURCE), not eco1 or base)
-endif
+VIEW_ALLOWANCE = eco/clock_allowance.sdc
+VIEW_SIGNOFF_REPORT = build/signoff/halfmoon_dpd_r12/report.json
 
 .PHONY: views check-models check-abutment check-handoff-constraints check-lef
 views: $(VIEWS)/halfmoon_dpd.lef $(VIEW_MODELS) $(VIEW_COPIES)
