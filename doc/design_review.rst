@@ -238,3 +238,39 @@ run. Bench runs are named by their plusargs in ``design.json``.
        direction and kind (``make crossings``), and the sign-off run of the
        ECO's database, built by the release run of 1.1 at ``62d8229``
        and again by the one at ``10bf9dd`` (``runs/release_10bf9dd.rst``)
+   * - S8
+     - The kit's Liberty views of both SRAMs charge 1.345 pJ on each edge
+       of every clock pin whether the macro is enabled or not, and every
+       macro clock pin hung straight on the register tree. On release 1.1's
+       workload the eight clock pins took 23.8 mW of 75.8 mW at TT, while a
+       set-store bank's chip enable was high in about 1% of clocks and each
+       history port's enable in 9 to 16% (``runs/r12_baseline.rst``).
+     - serious
+     - Release 1.2 gates each SRAM clock pin with a ``dpd_clock_gate``
+       (test enable on ``scan_en``) enabled by its own port's enable, in the
+       two SRAM wrappers: a change after the RTL freeze, named in the
+       specification (Clocking, SRAM clock gating). Each gate stands beside
+       its macro on the register tree (``flow/cts_repair.tcl``).
+     - The locked bench, coverage and mutant run on the changed RTL
+       (``signoff run --only bench,coverage,mutants``), the four-state run,
+       and the sign-off run of the release 1.2 database, whose power check
+       runs the workload on the final netlist; the release record of 1.2
+       gives the power by class
+   * - S9
+     - Release 1.1's tree stage repaired every hold path to 20 ps, the loss
+       that the worst links between two clock leaves suffer by the final
+       block. A scan link within one leaf has about 14 ps of slack without a
+       buffer and loses at most 16.8 ps, so each got a buffer: 5,636 of the
+       block's hold buffers ended at scan inputs, about 4.7% of the cells,
+       on a path that only shift uses (``runs/hold_buffers.rst``,
+       ``runs/r12_baseline.rst``). With the buffers taken out, no link
+       within a leaf falls below 0 ps on 1.1's final block.
+     - minor
+     - The tree stage repairs scan links within a leaf to 0 ps and links
+       between leaves to 15 ps, and functional paths to 20 ps as before;
+       a hold ECO on the routed block (``flow/hold_eco.tcl``) repairs what
+       the extraction shows below 5 ps. Release 1.2's target is at most
+       1,500 hold buffers at scan inputs on the final database.
+     - ``runs/r12_attempts.rst`` (524 at the tree stage against 5,657),
+       ``make check-scan-hold-buffers`` in the release run of 1.2, and
+       sign-off's hold at FF, TT and SS in both modes

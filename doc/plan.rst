@@ -578,6 +578,28 @@ of setup, with the 5% derate on what remains. The split multiplies are sized
 for this. An 18 by 9 product alone takes 648 ps at the slow corner without
 wires, so each multiply stage holds one product and the next stage adds them.
 
+SRAM clock gating
+-----------------
+
+From release 1.2 each SRAM clock pin has a clock gate of its own
+(``dpd_clock_gate``, test enable on ``scan_en``), enabled by that port's own
+enable: the chip enable of a set-store bank, and the read and the write
+enable of a history bank (``rtl/dpd_set_ram.v``, ``rtl/dpd_history_ram.v``).
+The kit's Liberty views of both macros charge 1.345 pJ on each rising and
+each falling edge of every clock pin, enabled or not, so on release 1.1 the
+eight clock pins took 23.8 mW of the block's 75.8 mW on the workload at TT,
+while a set-store bank's enable is high in about 1% of clocks and a history
+port's in 9 to 16% (``runs/r12_baseline.rst``). This is a change after the
+RTL freeze, and the baseline record is its reason. The gate passes the clock
+while ``scan_en`` is high, and the enables stay low then, so shift neither
+reads nor writes an SRAM. The function is unchanged: in the bench's SRAM
+models, which the RTL bench and sign-off's gate-level run both use, a clock
+edge with the port's enable low changes neither the array nor the read
+data, so an edge that the gate removes was one that did nothing. Each gate stands beside its macro and drives the macro's own BUFx12;
+the flow hangs the gate one level higher up the register tree than the
+buffer alone, where that brings the macro's clock nearer the registers'
+mean arrival.
+
 Size
 ====
 
