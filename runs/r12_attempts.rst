@@ -99,3 +99,37 @@ Reading
   from -24.4 to +5.6 ps.
 * Global routing has no overflow and no hold endpoint under 5 ps at FF, so
   the attempt went on to detailed routing.
+
+The ECO scripts on release 1.0's routed block
+=============================================
+
+Before the release run reached them, the two ECOs after detailed routing
+ran on 1.0's routed and filled database of the 1.1 release build
+(``base/5_3_fillcell.odb``, 1.0's constraints, no allowance), in a scratch
+flow variant, with the commands of the Makefile's recipe
+(``runs/r12_attempts/eco_test.sh``, at 4 threads and the hold ECO at 6):
+
+* The threshold swaps (``flow/eco.tcl``)::
+
+    [INFO FLW-0941] routed: setup WNS -24.4 ps TNS -298.8 ps, hold WNS 3.0 ps TNS 0.0 ps
+    [INFO FLW-0941] setup round 1, 1013 cells faster on 109 endpoints: setup WNS 5.6 ps TNS 0.0 ps, hold WNS 0.6 ps TNS 0.0 ps
+    [INFO FLW-0941] recovery round 1, 7546 of 7546 SLVT cells to LVT: setup WNS 5.6 ps TNS 0.0 ps, hold WNS 3.0 ps TNS 0.0 ps
+    [INFO FLW-0942] 8277 cells in another threshold flavour (79 clock cells, 1013 moves for setup, 2 for hold, 7559 SLVT cells recovered, 2 for slew)
+
+  The setup and hold passes gave what 1.0's ECO gave. The recovery pass
+  left setup and hold where they were. Logic cells in SLVT were 6,118
+  before the ECO and 5,352 after it, against 6,992 after 1.0's own ECO
+  (``stage_cells.tcl``). Its 7,559 include 5,919 fill and decap cells
+  (``FILLER*``, ``DECAP*``) of the SLVT flavour, which have no signal pin,
+  so that every pin's slack reads as unbounded: the pass takes them to LVT
+  as well. They carry no timing and only decap leakage changes, but the
+  count overstates the logic cells recovered. This is in the release
+  commit ``8c1dc7d`` and so in release 1.2's run; the pass should skip
+  cells without a signal pin.
+* The hold ECO (``flow/hold_eco.tcl``) with the flow's constraints, which
+  carry the allowance, found the crossings of 1.0 failing as in 1.1's ECO
+  and repaired them: 183 endpoints, 456 hold buffers (``FLW-0975``),
+  741 nets rerouted, worst hold estimated +5.11 ps against the repair
+  target; detailed routing ended with 0 violations after four passes, in
+  71 min at 6 threads and 35.3 GB at most. The database has 120,972 cells,
+  of which 456 are new.
