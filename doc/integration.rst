@@ -21,6 +21,27 @@ the ECO keeps the outline, pins, pin order, clock tree and placement of 1.0
 (sign-off's ``frozen`` check). The views stand in ``build/views`` after ``make views``. The
 LEF is the authority on sizes and pin positions.
 
+From release 1.1 to 1.2
+=======================
+
+Release 1.2 is the block rebuilt from synthesis for power and area, with the
+function, pins, pin order, outline, supply pins and clock allowance of 1.1.
+Its RTL differs from 1.1's only in the SRAM clock gates (specification,
+Clocking, SRAM clock gating), which change no port and no register value.
+Sign-off's ``frozen`` check compares the pins, the pin order and the outline
+of 1.2's final database with a DEF of 1.1's final database
+(``flow/frozen_start/halfmoon_dpd_1.1.def``).
+
+A chip team that moves from 1.1 to 1.2 takes every view again: the GDS, the
+netlist and the SPEF are new, and so are the six Liberty models, whose port
+timing and clock arcs follow the new placement and clock tree (Clocks, Timing
+models), and the hand-off SDC of each mode, whose port budgets name registers
+of the new netlist. With them the chip's timing, its power and IR budget for
+the row (Power), its LVS and DRC merge, and its scan patterns, whose chain
+order is that of the new ``scan_chains.txt`` (Scan), are run again. The row's
+floorplan, the pin connections, the capture bus abutment, the supply grid's
+landing on the M9 straps and the clock allowance stay as they were for 1.1.
+
 Outline and pins
 ================
 
@@ -147,8 +168,8 @@ The block's static IR drop, with 3 mW in each of its five SRAMs, reads 0.66%
 on ``VSS`` and 0.64% on ``VDD`` from its M9 pins (``signoff`` ir), against
 2% per rail. The drop of the chip's grid up to those pins adds to it, so the
 chip's budget for the row must leave 2% for the block and hold its own drop
-within the rest. The block draws 75.8 mW at TT in the sustained workload
-(``signoff`` power).
+within the rest. The block draws 54.3 mW at TT in the sustained workload in
+release 1.2, against 75.8 mW in 1.1 (``signoff`` power, ``runs/r12_compare.rst``).
 
 Clocks
 ======
@@ -193,48 +214,50 @@ derates and their ``BUFx2_ASAP7_75t_L`` driver on the pin.
      - Sinks, tree buffers
    * - ``clk``
      - SS
-     - 331.3
-     - 313.3
-     - 291.3
-     - 40.0
-     - 6,156 (8 SRAM pins), 468
+     - 337.0
+     - 306.3
+     - 283.5
+     - 53.6
+     - 6,156 (8 SRAM pins), 455
    * - ``aclk``
      - SS
-     - 303.1
-     - 297.9
-     - 293.0
-     - 10.1
+     - 304.4
+     - 301.0
+     - 297.4
+     - 7.1
      - 170, 35
    * - ``clk``
      - FF
-     - 214.8
-     - 196.4
-     - 180.4
-     - 34.4
-     - 6,156 (8 SRAM pins), 468
+     - 203.7
+     - 189.6
+     - 172.8
+     - 30.9
+     - 6,156 (8 SRAM pins), 455
    * - ``aclk``
      - FF
-     - 174.7
-     - 169.9
-     - 165.0
-     - 9.7
+     - 174.5
+     - 171.3
+     - 167.5
+     - 6.9
      - 170, 35
 
-These are the figures of the ECO's database in the release run of 1.1 at
-``10bf9dd``; the ECO added no clock cell, and its rerouted nets moved them by
-less than 1 ps from 1.0's (331.1 ps and 40.1 ps for ``clk`` at SS).
+These are the figures of the final database in the release run of 1.2 at
+``8c1dc7d``. Release 1.1 read 331.3 ps of insertion delay and 40.0 ps of skew
+for ``clk`` at SS. The skew of 1.2 is wider because the SRAM clock pins, each
+now behind its clock gate, arrive 7 to 14 ps before the registers' mean
+(the set store and history banks 0 and 1) or 17 ps after it (history bank 2)
+at SS, where 1.1's came within about 5 ps (``runs/r12_attempts.rst``).
 
 The chip's timing sees the insertion delay through the Liberty models, whose
 clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 They are written without the driver on the clock pin, since the chip's own
 tree drives it, and they read lower than the check above. The rest of the
 difference was not traced. The table gives the arcs of the models of the
-release run of 1.1 at ``10bf9dd``, written from the ECO's database, as
-``checks/clock_tree_arcs.py`` reads them from the models (``python3
-checks/clock_tree_arcs.py build/views OUT.rst`` writes this table). The
-ECO added no clock cell; the models written the same way from the rebuilt
-1.0 database (``make views VIEW_SOURCE=base``) differ from these by 0.8 ps
-at most.
+release run of 1.2 at ``8c1dc7d``, as ``checks/clock_tree_arcs.py`` reads
+them from the models (``python3 checks/clock_tree_arcs.py build/views
+OUT.rst`` writes this table). They differ from 1.1's by up to 14.5 ps (the
+minimum fall of ``clk`` at SS, 219.1 ps against 233.6 ps), so a chip that
+balanced its tree on 1.1's models balances it again on these.
 
 .. list-table::
    :header-rows: 1
@@ -248,40 +271,40 @@ at most.
      - Max, fall (ps)
    * - SS
      - ``clk``
-     - 215.8
-     - 265.4
-     - 233.6
-     - 283.4
+     - 206.1
+     - 271.0
+     - 219.1
+     - 287.5
    * - SS
      - ``aclk``
-     - 222.7
-     - 242.0
-     - 251.7
-     - 270.7
+     - 226.8
+     - 243.2
+     - 255.7
+     - 271.9
    * - TT
      - ``clk``
-     - 168.8
-     - 212.0
-     - 179.2
-     - 225.0
+     - 160.1
+     - 207.2
+     - 167.5
+     - 217.2
    * - TT
      - ``aclk``
-     - 164.9
-     - 180.9
-     - 176.9
-     - 193.5
+     - 168.0
+     - 181.5
+     - 180.1
+     - 193.9
    * - FF
      - ``clk``
-     - 142.3
-     - 182.1
-     - 149.3
-     - 192.7
+     - 134.2
+     - 171.6
+     - 139.3
+     - 180.3
    * - FF
      - ``aclk``
-     - 131.7
-     - 145.8
-     - 136.7
-     - 151.8
+     - 134.1
+     - 145.6
+     - 139.3
+     - 151.6
 
 Every instance is the same layout and brings the same insertion delay, so the
 chip balances the row by delivering ``clk`` to all eight ``clk`` pins at one

@@ -6,59 +6,56 @@ that sample and its history, weights them with the active coefficient set and ha
 interface a fixed 39 clocks later. It is hardened as an arrayable ASAP7 macro with five SRAM macros, and eight
 copies sit in a row on the chip with the capture bus running straight through them.
 
-![Floorplan of the release run at 47d7294: the five SRAMs, the cells by unit and the pin groups](runs/floorplan_47d7294.png)
+![Floorplan of the release run of 1.2 at 8c1dc7d: the five SRAMs, the cells by unit and the pin groups](runs/floorplan_8c1dc7d.png)
 
-*The final database of the release run at `47d7294` (216.27 x 144.18 um): the five SRAMs with their instance
-names, the standard cells coloured by unit and the pin groups. Made by `make picture`
-(`flow/picture/floorplan_cells.tcl` and `flow/picture/floorplan_picture.py`). The routed layout is in
-`runs/layout_47d7294.png`.*
+*The final database of the release run of 1.2 at `8c1dc7d` (216.27 x 144.18 um): the five SRAMs with their
+instance names, the standard cells coloured by unit and the pin groups. Made by the commands of `make picture`
+(`flow/picture/floorplan_cells.tcl` and `flow/picture/floorplan_picture.py`) on that run's build.*
 
-**Status: Release 1.1 at `10bf9dd`, signed off; release 1.0 at `47d7294`.**
-Release 1.1 is release 1.0 with a clock allowance between `clk` and `aclk`. The specification (Clocking)
-derives how far `aclk` may arrive before or after `clk` at an instance's pins from the chip's divider and its
-unshared branches with 5% OCV: 65 ps each way (`eco/allowance.sh`). Both modes' constraints and the hand-off SDC
-carry it as inter-clock uncertainty (`eco/clock_allowance.sdc`), and the integration notes give it in place of
-1.0's rule that the two pins arrive within 3 ps. Timed with it, the 1.0 database failed hold at FF on 163
-endpoints between the clocks, by up to 62 ps. The ECO (`eco/eco.tcl`, `make eco1`) adds 435 hold buffers to
-the 1.0 database and reroutes 841 nets, with every cell of 1.0 in place, and leaves no crossing path failing:
-worst hold at FF +6.05 ps from `aclk` to `clk` and +12.09 ps from `clk` to `aclk`
-(`runs/eco_clock_allowance.rst`). The release run, `make signoff` at `10bf9dd` from an empty build folder in a
-fresh clone, rebuilt the 1.0 database, applied the ECO, wrote the views from it, passed every own check, the
-scan shift, the mutant proofs, the model, abutment, LEF and hand-off constraint checks, and ended with
-`SIGNOFF PASS halfmoon_dpd: 27 passed` and `SIGNOFF PASS halfmoon_dpd_eco1: 28 passed` and `make` exit 0
-after 4 h 53 min. `signoff run signoff/halfmoon_dpd_eco1.toml --release` on its build, from a working copy beside
-the locked limits, ended `SIGNOFF PASS halfmoon_dpd_eco1: 30 passed`, `lock`, `frozen` and `record` included
-(`runs/release_10bf9dd.rst`). The RTL, flow and 1.0 sign-off configuration are unchanged, and `make final`
-still builds the 1.0 database.
+**Status: Release 1.2 built at `8c1dc7d` and not signed off: its release run ended SIGNOFF FAIL on clock slew at TT alone (66.9 ps on 12 register clock pins against 60). Release 1.1 at `10bf9dd` stays the signed-off release.**
+Release 1.2 is the block rebuilt from synthesis for power and area, with the function, pins, pin order,
+outline and clock allowance of 1.1. Two changes, each from the baseline measured on 1.1's final database
+(`runs/r12_baseline.rst`):
 
-![The ECO's final database at 10bf9dd, with the 435 cells that the ECO added in red](runs/floorplan_10bf9dd_eco1.png)
+- **SRAM clock gates.** The kit's SRAM views charge 1.345 pJ on every edge of every macro clock pin, enabled or
+  not, and the eight pins took 23.8 mW of 1.1's 75.8 mW, while the set-store banks are enabled in about 1% of
+  clocks and the history ports in 9 to 16%. Each SRAM clock pin now has its own clock gate, enabled by its
+  port's enable, with its test enable on `scan_en` (`rtl/dpd_set_ram.v`, `rtl/dpd_history_ram.v`; the
+  specification, Clocking, SRAM clock gating). Power on the workload at TT: 54.30 mW against 75.84.
+- **Scan-link hold where it is needed.** 1.1 repaired every hold path to 20 ps at the tree stage, so each scan
+  link within a clock leaf took a buffer that only shift uses. The tree stage now repairs links within a leaf to
+  0 ps and links between leaves to 15 ps, and a hold ECO on the routed block (`flow/hold_eco.tcl`) repairs what
+  the extraction still shows under 5 ps; it found nothing. Hold buffers at scan inputs: 524 against 5,636.
+  The threshold-swap ECO also returns SLVT cells with 60 ps of setup slack to LVT.
 
-*The ECO's final database of the release run at `10bf9dd`: the 435 hold buffers that the ECO added (red, each
-drawn 1.6 um wide) sit at the AXI4-Lite slave and the north end of the set store, where the paths between the
-two clocks are. Made by the commands of `make picture-eco`.*
+The release run, `make signoff` at `8c1dc7d` from an empty build folder in a fresh clone, built 1.2 to the GDS, wrote its views and passed every own check (hold buffers at scan inputs 524 against 1,500, SLVT cells 5,180 against 6,992, scan chains 16.996 mm, clock insertion 337.0 ps and skew 53.6 ps at SS), the scan shift, the mutant proofs, the model, abutment, LEF, crossing, allowance and hand-off constraint checks, and ended `SIGNOFF FAIL halfmoon_dpd_r12 (not signed off): 26 passed; failed: clocks, goals` with `make` exit 2 after 4 h 21 min. Both failures are the clock slew at the registers at TT: 66.895 ps at `u_mac/staging[106]$_DFF_P_/CLK`, 12 of 6,318 pins over 60 ps (1.1: 59.6 ps). Every other goal of 1.2 is met: power 54.30 mW against 68.0, 116,865 placed cells against 117,000, 13,373 um2 against 13,400, setup +5.3 ps at SS, hold +6.3 ps at FF with the allowance
+(`runs/release_8c1dc7d.rst`). The attempt at the tree stage and global routing, judged before detailed
+routing, is in `runs/r12_attempts.rst`, and the table of power, cells and area by class against 1.1 in
+`runs/r12_compare.rst`.
 
-Release 1.0: `make signoff` at `47d7294`, in a fresh clone with an empty build folder, built the full-size
-block (107,488 synthesized cells, 120,516 placed, five SRAMs) to the GDS at the specification's clock, wrote
-the hand-off views and ran every own check and `signoff run --record` (`SIGNOFF PASS halfmoon_dpd: 27 passed`),
-`make` exit 0 after 4 h 28 min (`runs/release_47d7294.rst`); `signoff run --release` on the same build passed
-with 29 checks.
+Release 1.1 at `10bf9dd` is release 1.0 with the clock allowance between `clk` and `aclk` (65 ps each way,
+`eco/allowance.sh`, `eco/clock_allowance.sdc`) and an ECO of 435 hold buffers on the 1.0 database
+(`eco/eco.tcl`); its release run ended `SIGNOFF PASS halfmoon_dpd: 27 passed` and `SIGNOFF PASS
+halfmoon_dpd_eco1: 28 passed`, and `--release` on its build passed 30 (`runs/release_10bf9dd.rst`,
+`runs/eco_clock_allowance.rst`). Release 1.0 at `47d7294` passed with 27 (`runs/release_47d7294.rst`). The
+section Releases says how each is built.
 
 ## Hand-off
 
-`make views` writes the hand-off of release 1.1 into `build/views` from the ECO's final database
-(`build/flow/results/asap7/halfmoon_dpd/eco1`), and `make signoff` checks it. `make views VIEW_SOURCE=base`
-writes release 1.0's from its own database into `build/views_1.0`, without the allowance.
+`make views` writes the hand-off of release 1.2 into `build/views` from the final database
+(`build/flow/results/asap7/halfmoon_dpd/r12`), and `make signoff` checks it. Releases 1.0 and 1.1 are built from
+their release commit (Releases, below).
 
 | File | What it is | Written by | Checked by |
 |---|---|---|---|
-| `halfmoon_dpd.gds` | the layout, the kit's cells merged in; both SRAM cells are empty, since the kit has no layout for them | `make eco1` (`6_final.gds` of the ECO), copied by `make views` | `signoff` drc, lvs and routing |
+| `halfmoon_dpd.gds` | the layout, the kit's cells merged in; both SRAM cells are empty, since the kit has no layout for them | `make final`, copied by `make views` | `signoff` drc, lvs and routing |
 | `halfmoon_dpd.lef` | the abstract: outline, pins, M9 supply pins, blockages over the whole outline | `make views` | `make check-lef` |
 | `halfmoon_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | Liberty timing models for late analysis, each written with only its own corner loaded | `make views` | `make check-models`, `make check-abutment` |
 | `halfmoon_dpd_ss_early.lib`, `_tt_early.lib`, `_ff_early.lib` | the early companions, with the earliest clock-to-output of each output, for `read_liberty -min` | `make views` | `make check-models` |
-| `halfmoon_dpd.v` | the final netlist | `make eco1`, copied by `make views` | `signoff` lvs and gatesim, `checks/scan_shift.sh` |
-| `halfmoon_dpd.spef` | extracted parasitics of the final database, one for every corner | `make eco1`, copied by `make views` | `make check-models`, `make check-handoff-constraints` |
+| `halfmoon_dpd.v` | the final netlist | `make final`, copied by `make views` | `signoff` lvs and gatesim, `checks/scan_shift.sh` |
+| `halfmoon_dpd.spef` | extracted parasitics of the final database, one for every corner | `make final`, copied by `make views` | `make check-models`, `make check-handoff-constraints` |
 | `halfmoon_dpd_func.sdc`, `halfmoon_dpd_shift.sdc` | the constraints of each mode with every value resolved, the clock allowance included, for a plain OpenSTA session | `make views` | `make check-handoff-constraints` |
-| `runs/signoff.csv` | the sign-off figures of 1.0 (`halfmoon_dpd`) and of the ECO's database (`halfmoon_dpd_eco1`) | `signoff run --record` in `make signoff` | `signoff` record |
+| `runs/signoff.csv` | the sign-off figures of 1.0 (`halfmoon_dpd`), 1.1 (`halfmoon_dpd_eco1`) and 1.2 (`halfmoon_dpd_r12`) | `signoff run --record` in `make signoff` of each release | `signoff` record |
 
 `doc/integration.rst` gives what a chip team needs to place eight instances in a row: the pins and their
 tracks, the supply pins and the grid pitch, the clock targets, how to read the Liberty pairs and the
@@ -72,6 +69,22 @@ figures are from the release run at `10bf9dd` (`runs/release_10bf9dd.rst`): its 
 `signoff run signoff/halfmoon_dpd_eco1.toml --record` (`halfmoon_dpd_eco1` in `runs/signoff.csv`). The build of
 `62d8229` gave the same figures. SRAM timing rests on the kit's typical-only abstract models and carries a 10% derate, so every
 figure through an SRAM is an estimate.
+
+Release 1.2's own targets (goals in `signoff/halfmoon_dpd_r12.toml`, own checks in `make check-own`), from its
+release run at `8c1dc7d` (`runs/release_8c1dc7d.rst`), which did not sign off. The table below this one gives
+the specification's targets for 1.0 and 1.1.
+
+| Figure | 1.1, `10bf9dd` | 1.2 target | 1.2, `8c1dc7d` | Run |
+|---|---|---|---|---|
+| Power, TT, workload | 75.84 mW | at most 68.0 | 54.30 mW (SRAM clock pins 2.75 mW against 23.81) | `signoff` power, `runs/r12_compare.rst` |
+| Hold buffers ending at scan inputs, final database | 5,636 (5,673 through any buffer) | at most 1,500 | 524 | `make check-scan-hold-buffers` |
+| Placed cells, fill and taps apart | 120,951 | at most 117,000 | 116,865 | `signoff` goals |
+| Cell area | 13,665 um2 | at most 13,400 | 13,373 um2 | `signoff` goals |
+| SLVT cells | 6,992 | at most 6,992 | 5,180 | `make check-slvt-count` |
+| Setup at SS; hold at FF, TT, SS with the allowance | +5.6 ps; +6.05, +14.4, +26.7 ps | at least 0 | +5.3 ps; +6.3, +13.3, +21.4 ps | `signoff` slack |
+| Clock insertion and skew at SS | 331.3 / 40.0 ps | within 350 / 80 ps | 337.0 / 53.6 ps | `make check-clock-tree` |
+| Clock slew at the registers, TT | 59.6 ps | at most 60 ps | **66.9 ps, 12 pins over: fails** | `signoff` clocks and goals |
+| Scan chain length | 17.1 mm | at most 17.1 mm | 17.0 mm (16,996 um) | `make check-scan-chain-length` |
 
 | Target | Specification | 1.0, `47d7294` | 1.1, `10bf9dd` | Run |
 |---|---|---|---|---|
@@ -194,9 +207,26 @@ so the shorter route here is mostly the thread count.
 
 ## Open items
 
-- **Scan links within a leaf keep one hold buffer each.** Such a link has 14 ps of hold slack after the 10 ps
-  uncertainty, and the routed block needs about 15 ps of margin there, so 5,636 of the 7,238 hold buffers
-  stay on scan inputs. A margin by leaf class (20 ps between leaves, 15 within) was not built.
+- **Release 1.2 is not signed off: clock slew at TT.** Its release run at `8c1dc7d` read 66.895 ps of clock slew
+  at `u_mac/staging[106]$_DFF_P_/CLK`, 12 of 6,318 register clock pins over 60 ps, in both modes; every other
+  check and goal passed. The leaf that drives them was not traced in this run. The fix belongs on the routed
+  database as a scripted ECO stage (the leaf's driver or its wire), judged on the same check before a new
+  release run.
+- **The SRAM clock gates move the SRAM clocks off the registers' mean**: 7 to 14 ps before it for the set store
+  and history banks 0 and 1, 17 ps after it for bank 2, where 1.1's came within about 5 ps. The tree stage gave
+  about 1,000 more hold buffers to functional paths than 1.1's (2,607 against about 1,600), 906 more of them on
+  data inputs through logic, in the set store, the AXI4-Lite slave and the delay history; the paths between the
+  clocks take about 440 of them (`runs/r12_attempts.rst`). A finer placement of each gate (an extra stage or a
+  level between parent and grandparent) was not built.
+- **The SLVT recovery of the swap ECO also swaps fill and decap cells** (5,919 of them in the ECO test), since
+  they have no signal pin; they carry no timing, but the pass's count overstates the logic cells recovered
+  (`runs/r12_attempts.rst`). It should skip cells without a signal pin.
+- **The hold ECO routes even when it adds nothing**: in 1.2's run it added 0 buffers and still spent 30 min in
+  detailed routing, which found and cleared 246 router violations on the swapped block in five passes. Where
+  those violations came from was not traced.
+
+- **Scan links within a leaf keep one hold buffer each** in 1.1 (5,636 at scan inputs). Release 1.2 repairs
+  them by leaf class and has 524 (above); it stays listed until 1.2 is signed off.
 - **Scan chains are longer**: 17.1 mm of chain instead of 11.6 mm. Setup TNS at global routing read
   -15,084 ps against -11,682, and the ECO made 1,013 cells faster against the earlier run's 1,147 swaps in all.
 - **Detailed routing**: 89.6 minutes and 36.9 GB at 14 threads, with half of the violations left after the
@@ -219,15 +249,14 @@ so the shorter route here is mostly the thread count.
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run` calls `make -k -j3 test`, the bench beside the flow): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with `signoff run --early` on it, and the floorplan and scan check |
-| `make synth floorplan place cts route eco final` | the flow stage by stage, each database kept in `build/flow/results/asap7/halfmoon_dpd/base`; `eco` is the threshold-swap ECO on the routed database, clock pass first |
-| `make eco1` | release 1.1: the clock allowance ECO on the 1.0 final database (`eco/eco.tcl`), then the flow's final stage, in the flow variant `eco1` |
-| `make crossings` | every path between `clk` and `aclk` with the allowance, on 1.0 and on the ECO, func and shift at SS and FF, by direction and kind (`build/eco1/crossings_*/summary.rst`) |
-| `make views` | the hand-off in `build/views` from the ECO's database (see Hand-off); `VIEW_SOURCE=base` writes 1.0's into `build/views_1.0` |
+| `make synth floorplan place cts route eco final` | the flow stage by stage, each database kept in `build/flow/results/asap7/halfmoon_dpd/r12`; `eco` is the threshold-swap ECO on the routed database, clock pass first and SLVT recovery after hold, then the hold ECO (`flow/hold_eco.tcl`) |
+| `make crossings` | every path between `clk` and `aclk` with the allowance, func and shift at SS and FF, by direction and kind (`build/eco/crossings/summary.rst`) |
+| `make views` | the hand-off in `build/views` from the final database (see Hand-off) |
 | `make check-models check-abutment check-lef` | the Liberty models against the routed block, two abutted instances on those models, and the LEF's outline, capture bus tracks and supply pins |
 | `make check-handoff-constraints` | each mode's hand-off SDC in plain OpenSTA against the sign-off run's worst slacks, after `signoff run` |
 | `make picture` | the floorplan picture `runs/floorplan_COMMIT.png` from the final database |
-| `make check-own` | the project's own checks on the views' database: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share, and the utilization of the floorplan |
-| `make signoff` | the release run, from a clean checkout to the 1.0 GDS and the ECO's GDS, then the own checks and the scan shift simulation on the ECO's database, the mutant proofs, the model, abutment and LEF checks, `make crossings`, `signoff run --record` on both configurations (`signoff/halfmoon_dpd.toml` on 1.0, `signoff/halfmoon_dpd_eco1.toml` on the ECO) and the hand-off constraint check; every part runs and any failure fails it |
+| `make check-own` | the project's own checks on the final database: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share and count, the utilization of the floorplan, the hold buffers at scan inputs and the scan chain length |
+| `make signoff` | the release run, from a clean checkout to the 1.2 GDS, then the own checks and the scan shift simulation on its database, the mutant proofs, the model, abutment and LEF checks, `make crossings`, the allowance's derivation, `signoff run signoff/halfmoon_dpd_r12.toml --record` and the hand-off constraint check; every part runs and any failure fails it |
 
 A stage runs again only when the content of its inputs changes (`flow/stamp`). `build/` may be a link to a cache
 folder; everything in it is rebuilt from the committed files.
@@ -235,6 +264,18 @@ folder; everything in it is rebuilt from the committed files.
 The block needs the tools of the build machine: OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
 Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest and PyYAML, and the `signoff` command, which is
 the project's sign-off. Only a run that `signoff` reports as SIGNOFF PASS is signed off.
+
+## Releases
+
+| Release | Commit | Build |
+|---|---|---|
+| 1.2 (not signed off) | `8c1dc7d` | `make signoff` at the head or at `8c1dc7d`; configuration `signoff/halfmoon_dpd_r12.toml`, flow variant `r12` |
+| 1.1 | `10bf9dd` | `git checkout 10bf9dd && make signoff`: builds 1.0 (`signoff/halfmoon_dpd.toml`, variant `base`), the clock allowance ECO on it (`signoff/halfmoon_dpd_eco1.toml`, variant `eco1`) and 1.1's views |
+| 1.0 | `47d7294` | `git checkout 47d7294 && make signoff`; `make final` at `10bf9dd` rebuilds its database (the release run of 1.1 did, with the same sign-off figures where they were compared) |
+
+The head holds only release 1.2's configuration and builds only its flow variant; the configurations of 1.0 and
+1.1 are at `10bf9dd`, with their locked limits kept at the head. `eco/eco.tcl`, 1.1's ECO, is kept as the origin
+of `flow/hold_eco.tcl`; the head does not run it.
 
 ## Documents
 
