@@ -10,7 +10,10 @@ leaves at its east edge on the same tracks, so abutted instances connect with
 no routing between them. The ports and registers are specified in
 *Halfmoon-DPD ports and registers*.
 
-The figures of the clocks, the clock allowance and the models' clock arcs
+The clock tree figures, the models' clock arcs and the power are from the
+release run of 1.2 at ``8c1dc7d``, which built release 1.2 but ended SIGNOFF
+FAIL on clock slew at TT (``runs/release_8c1dc7d.rst``); until 1.2 is signed
+off, 1.1 is the release to integrate. The figures of the clock allowance
 are from the release run of 1.1 at ``10bf9dd`` (the ECO's database,
 written into the views by ``make views``); the build of ``62d8229`` gave the
 same figures. The others are from the

@@ -288,3 +288,12 @@ area, standard cells and macros, with its utilization of the core.
      - 1.0: 64.2 min at 14 threads, 36.5 GB; ECO: 954, 234, 195, 0 (session 37.6 min)
      - 13,665 (sign-off)
      - ``release_10bf9dd.rst``; SIGNOFF PASS on both configurations, ``make`` exit 0; ECO 30 passed with --release
+   * - ``8c1dc7d``, release 1.2 run
+     - ``make signoff`` from an empty build folder: 1.2 from synthesis, swap and hold ECOs, views, own checks, sign-off
+     - +5.272 (sign-off)
+     - 0
+     - +6.31 at FF with the allowance (sign-off); hold ECO added 0 cells
+     - 0
+     - 68.4 min at 14 threads, 36.0 GB; 22,566, 3,554, 2,765, 72, 4, 4, 0
+     - 13,373 (sign-off), 116,865 cells
+     - ``release_8c1dc7d.rst``, ``r12_attempts.rst``, ``r12_compare.rst``; SIGNOFF FAIL on clock slew at TT (66.9 ps against 60), every other check passed
