@@ -190,7 +190,8 @@ signoff: final views
 # the utilization the floorplan.
 CHECKS = build/checks
 OWN_CHECKS = check-clock-tree check-clock-tree-fast check-clock-leaf-layers check-slvt-share check-utilization \
-	check-scan-hold-buffers check-slvt-count check-scan-chain-length
+	check-scan-hold-buffers check-slvt-count check-scan-chain-length check-scan-enable-timing \
+	check-scan-enable-timing-fast
 .PHONY: check-own $(OWN_CHECKS)
 check-own:
 	$(MAKE) -k $(OWN_CHECKS)
@@ -226,6 +227,15 @@ check-scan-chain-length:
 	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/scan_chain_length.tcl RUN_LOG_NAME_STEM=check_scan_chain_length \
 		CHECK_FIGURES=$(CHECKS)/scan_chain_length.txt
 
+# Shift mode's paths from scan_en, which sign-off times among all others, each endpoint shown timed
+check-scan-enable-timing:
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/scan_enable_timing.tcl RUN_LOG_NAME_STEM=check_scan_enable_timing \
+		CHECK_FIGURES=$(CHECKS)/scan_enable_timing.txt
+
+check-scan-enable-timing-fast:
+	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/scan_enable_timing.tcl RUN_LOG_NAME_STEM=check_scan_enable_timing_fast \
+		CHECK_FIGURES=$(CHECKS)/scan_enable_timing_fast.txt SCAN_ENABLE_CHECK_CORNER=ff
+
 # The frozen start, written again from release 1.1's final database (FROZEN_START_DB), which the head doesn't
 # build; the DEF is committed
 .PHONY: frozen-start
@@ -239,7 +249,7 @@ check-utilization:
 # Tests, as CI runs them with make -k -j3 test, so that every part runs and any failure fails the target
 # The bench, coverage and mutants run beside the flow through global placement, so the two sign-off runs
 # write to folders of their own.
-TESTS = test-model test-signoff test-four-state test-early test-floorplan
+TESTS = test-model test-signoff test-four-state test-slots test-early test-floorplan
 .PHONY: $(TESTS)
 test: $(TESTS)
 
@@ -251,6 +261,10 @@ test-signoff:
 
 test-four-state:
 	checks/four_state.sh
+
+# The bench at SLOTS = 12 and 16. Sign-off builds it only at the design's default.
+test-slots:
+	checks/bench_slots.sh
 
 # The two mutant proofs take over three minutes, so they run in the release run and not in CI.
 test-mutant-equivalence:

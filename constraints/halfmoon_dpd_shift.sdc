@@ -19,10 +19,6 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Scan enable
-# scan_en is high throughout shift mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_inputs]
@@ -34,6 +30,8 @@ set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival aclk]
 
 # Scan chains
+# A tester changes scan_en between the last shift edge and the capture edge, so it is timed like scan_in, to the
+# scan flops' SE pins, the clock gates' test enables and the chain output gates.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max 3000 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs

@@ -167,6 +167,35 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
 
+# scan_en root padding
+# scan_en reaches every scan flop and clock gate within a short tree, and with the port budget counted from the
+# register mean, hold at FF reached -5.9 ps at the SE pins of the latest registers after the tree of 8c1dc7d.
+# Setup has over 3 ns to spare, so buffers at the port delay the whole tree at once, where hold repair would
+# add a buffer at each late pin.
+proc scan_enable_hold {} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        utl::error FLW 928 "no hold path from scan_en"
+    }
+    set worst 1e30
+    foreach path $paths {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $worst
+}
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+lassign [[lindex [$scan_enable_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set scan_enable_before [scan_enable_hold]
+for {set i 0} {$i < 10} {incr i} {
+    if {[scan_enable_hold] >= $::env(HOLD_SLACK_MARGIN)} break
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm scan_en] getNet] getName] \
+        -buffer_name scan_enable_pad_$i -net_name scan_enable_pad_$i \
+        -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+    estimate_parasitics -placement
+}
+utl::info FLW 929 [format "hold from scan_en %.1f ps before, %.1f ps after %d pad buffers" \
+    $scan_enable_before [scan_enable_hold] $i]
+
 # Setup with room for routing
 # The same run met setup here with no margin, read -77 ps at global routing and -31.3 ps once routed and
 # extracted. Repair keeps 25 ps in hand; the threshold-swap ECO on the routed database takes the rest.

@@ -1,9 +1,10 @@
 // Coefficient multiply-accumulate with output rounding. At cycle 31 after acceptance a sample's
-// bases and its table copy's coefficients are loaded into a staging register, and two lanes then
-// take two slots a cycle from it for SLOTS/2 cycles. Each complex multiply is split like those of
-// the product unit: the first stage forms the products with the nine-bit halves of the
-// coefficient, the second adds them exactly, and the third adds both lanes into one exact
-// accumulator. The rounded result leaves the output register at cycle 38.
+// bases and its table copy's coefficients are loaded into a staging register, and LANES = SLOTS/4
+// lanes, rounded up, then take LANES slots a cycle from it for four cycles, at every SLOTS; slots
+// beyond SLOTS hold zero. Each complex multiply is split like those of the product unit: the first
+// stage forms the products with the nine-bit halves of the coefficient, the second adds them
+// exactly, and the third adds all lanes into one exact accumulator. The rounded result leaves the
+// output register at cycle 38.
 module dpd_coef_mac #(
     parameter SLOTS = 8
 ) (
@@ -23,7 +24,10 @@ module dpd_coef_mac #(
     output reg                      m_axis_tvalid
 );
 
-    localparam STEPS = SLOTS / 2;
+    // Four steps of LANES slots each cover every slot within four of the six cycles of a frame.
+    localparam STEPS = 4;
+    localparam LANES = (SLOTS + STEPS - 1) / STEPS;
+    localparam STAGED = LANES * STEPS;
 
     function automatic [36:0] widen27(input [26:0] x);
         widen27 = {{10{x[26]}}, x};
@@ -126,19 +130,20 @@ module dpd_coef_mac #(
     wire [SLOTS*18-1:0] coef_re = start_copy ? copy1_coef_re : copy0_coef_re;
     wire [SLOTS*18-1:0] coef_im = start_copy ? copy1_coef_im : copy0_coef_im;
 
-    // Staging register, shifted down by two slots a step
-    reg [SLOTS*72-1:0] staging;
-    reg [SLOTS*72-1:0] staging_next;
+    // Staging register, shifted down by LANES slots a step
+    reg [STAGED*72-1:0] staging;
+    reg [STAGED*72-1:0] staging_next;
 
     always @* begin : staging_select
         integer r;
 
         if (start) begin
+            staging_next = {STAGED*72{1'b0}};
             for (r = 0; r < SLOTS; r = r + 1) begin
                 staging_next[r*72 +: 72] = {coef_im[r*18 +: 18], coef_re[r*18 +: 18], context_basis[r*36 +: 36]};
             end
         end else begin
-            staging_next = {144'd0, staging[SLOTS*72-1:144]};
+            staging_next = {{LANES*72{1'b0}}, staging[STAGED*72-1:LANES*72]};
         end
     end
 
@@ -147,12 +152,12 @@ module dpd_coef_mac #(
     end
 
     // Lanes
-    wire [37*2-1:0] lane_product_re;
-    wire [37*2-1:0] lane_product_im;
+    wire [37*LANES-1:0] lane_product_re;
+    wire [37*LANES-1:0] lane_product_im;
 
     genvar l;
     generate
-        for (l = 0; l < 2; l = l + 1) begin : lane
+        for (l = 0; l < LANES; l = l + 1) begin : lane
             wire [71:0] operand = staging[l*72 +: 72];
 
             wire signed [17:0] basis_re = operand[17:0];
@@ -204,9 +209,23 @@ module dpd_coef_mac #(
     wire [47:0] base_re = product_first ? 48'd0 : accumulator_re;
     wire [47:0] base_im = product_first ? 48'd0 : accumulator_im;
 
+    reg [47:0] accumulator_re_next;
+    reg [47:0] accumulator_im_next;
+
+    always @* begin : lane_sum
+        integer n;
+
+        accumulator_re_next = base_re;
+        accumulator_im_next = base_im;
+        for (n = 0; n < LANES; n = n + 1) begin
+            accumulator_re_next = accumulator_re_next + widen37(lane_product_re[n*37 +: 37]);
+            accumulator_im_next = accumulator_im_next + widen37(lane_product_im[n*37 +: 37]);
+        end
+    end
+
     always @(posedge clk) begin
-        accumulator_re <= base_re + widen37(lane_product_re[36:0]) + widen37(lane_product_re[73:37]);
-        accumulator_im <= base_im + widen37(lane_product_im[36:0]) + widen37(lane_product_im[73:37]);
+        accumulator_re <= accumulator_re_next;
+        accumulator_im <= accumulator_im_next;
     end
 
     // Output register

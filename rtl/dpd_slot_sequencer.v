@@ -11,7 +11,7 @@ module dpd_slot_sequencer #(
     input  wire                     scan_en,
 
     input  wire                     s_axis_tvalid,
-    output reg                      s_axis_tready,
+    output wire                     s_axis_tready,
 
     input  wire [SLOTS*15-1:0]      copy0_index,
     input  wire [SLOTS*15-1:0]      copy1_index,
@@ -110,6 +110,11 @@ module dpd_slot_sequencer #(
     reg [5:0] position;
     reg [5:0] frame;
     reg       waiting;
+    reg       ready;
+
+    // The registered reset gates the ready register, so no sample is taken from the first clock
+    // that the core spends in reset.
+    assign s_axis_tready = ready & core_rst_n;
 
     wire accept = s_axis_tvalid & s_axis_tready;
     wire hold = waiting & position[0] & ~accept;
@@ -119,7 +124,7 @@ module dpd_slot_sequencer #(
             position <= 6'b100000;
             frame <= 6'b100000;
             waiting <= 1'b1;
-            s_axis_tready <= 1'b0;
+            ready <= 1'b0;
         end else begin
             if (!hold) begin
                 position <= {position[4:0], position[5]};
@@ -130,7 +135,7 @@ module dpd_slot_sequencer #(
             if (accept) begin
                 waiting <= 1'b0;
             end
-            s_axis_tready <= position[5] | hold;
+            ready <= position[5] | hold;
         end
     end
 

@@ -81,6 +81,10 @@ module halfmoon_dpd #(
     wire                 core_reset_flag;
     wire                 core_reset_clear;
 
+    // A clear of the core reset flag counts only from an AXI side whose own reset has acted and is
+    // not being sampled, so that a notice is never lost at power-up or at aresetn.
+    wire                 core_reset_notice_read = core_reset_clear & axi_rst_n;
+
     wire [SLOTS*18-1:0]  copy0_coef_re;
     wire [SLOTS*18-1:0]  copy0_coef_im;
     wire [SLOTS*15-1:0]  copy0_index;
@@ -160,7 +164,7 @@ module halfmoon_dpd #(
         .active_bank          (active_bank),
         .active_set           (active_set),
         .core_reset_flag      (core_reset_flag),
-        .core_reset_clear     (core_reset_clear),
+        .core_reset_clear     (core_reset_notice_read),
         .copy0_coef_re        (copy0_coef_re),
         .copy0_coef_im        (copy0_coef_im),
         .copy0_index          (copy0_index),

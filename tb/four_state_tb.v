@@ -86,6 +86,36 @@ module four_state_tb;
     // Both clocks change in one process, so that every aclk edge falls in the same time step as a clk edge.
     reg [1:0] phase = 2'd0;
 
+    // Power-up order: 0 for both resets released together after RESET_CYCLES, 1 for rst_n released
+    // first (+power_up=core_first) and 2 for aresetn first (+power_up=axi_first). In both orders the
+    // first clk edge (edge 0) comes alone, so aclk rises at the odd clk edges.
+    reg [8*10-1:0] power_up_name;
+    integer power_up = 0;
+
+    task read_power_up;
+        begin
+            if ($value$plusargs("power_up=%s", power_up_name)) begin
+                if (power_up_name == "core_first") begin
+                    power_up = 1;
+                end else if (power_up_name == "axi_first") begin
+                    power_up = 2;
+                end else begin
+                    $display("four-state: FAIL unknown power-up order %0s", power_up_name);
+                    $display("FOUR-STATE FAIL");
+                    $finish;
+                end
+            end
+            if (power_up != 0) begin
+                phase = 2'd2;
+
+                // The reset registers start at the values that lose a core reset notice: the core's
+                // low, as after its first edge, and the AXI side's high, before its first edge.
+                dut.core_rst_n = 1'b0;
+                dut.axi_rst_n = 1'b1;
+            end
+        end
+    endtask
+
     always begin
         #HALF_PERIOD;
         phase = phase + 2'd1;
@@ -310,19 +340,62 @@ module four_state_tb;
     // Sequence
     time check_start;
 
+    // Power-up with rst_n sampled low at clk edges 0 and 1 and aresetn at aclk edges 1 and 3, or
+    // with rst_n low until edge 7 for aresetn first. STATUS must then read bank 0, set 0 and the
+    // notice of the core reset.
+    integer clk_edge;
+    integer core_high_edge;
+    integer axi_high_edge;
+
+    task power_up_release;
+        begin
+            core_high_edge = power_up == 1 ? 2 : 8;
+            axi_high_edge = 5;
+            fork
+                begin
+                    for (clk_edge = 0; clk_edge < core_high_edge || clk_edge < axi_high_edge; clk_edge = clk_edge + 1) begin
+                        @(posedge clk);
+                        @(negedge clk);
+                        if (clk_edge + 1 == core_high_edge) rst_n <= 1'b1;
+                        if (clk_edge + 1 == axi_high_edge) aresetn <= 1'b1;
+                    end
+                end
+                begin
+                    repeat (CHECK_FROM_EDGE) @(posedge clk);
+                    @(negedge clk);
+                    checking = 1'b1;
+                    check_start = $time;
+                    $display("four-state: checking from %0t ps, clk edge %0d of a power-up with rst_n high from clk edge %0d and aresetn from clk edge %0d",
+                             check_start, CHECK_FROM_EDGE, core_high_edge, axi_high_edge);
+                end
+            join
+            repeat (4) aclk_step;
+            axi_read(12'h008, read_data, response);
+            if (response !== 2'b00 || read_data !== 32'h0000_0200) begin
+                $display("four-state: FAIL STATUS after power-up 0x%08h with response %b, expected 0x00000200 and OKAY", read_data, response);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
     initial begin
-        // Both resets, with traffic on the sample and capture inputs
-        repeat (CHECK_FROM_EDGE) @(posedge clk);
-        @(negedge clk);
-        checking = 1'b1;
-        check_start = $time;
-        $display("four-state: checking from %0t ps, clk edge %0d of a %0d-cycle reset of both sides",
-                 check_start, CHECK_FROM_EDGE, RESET_CYCLES);
-        repeat (RESET_CYCLES - CHECK_FROM_EDGE) @(negedge clk);
-        while (aclk !== 1'b1) @(negedge clk);
-        rst_n <= 1'b1;
-        aresetn <= 1'b1;
-        repeat (4) aclk_step;
+        read_power_up;
+        if (power_up == 0) begin
+            // Both resets, with traffic on the sample and capture inputs
+            repeat (CHECK_FROM_EDGE) @(posedge clk);
+            @(negedge clk);
+            checking = 1'b1;
+            check_start = $time;
+            $display("four-state: checking from %0t ps, clk edge %0d of a %0d-cycle reset of both sides",
+                     check_start, CHECK_FROM_EDGE, RESET_CYCLES);
+            repeat (RESET_CYCLES - CHECK_FROM_EDGE) @(negedge clk);
+            while (aclk !== 1'b1) @(negedge clk);
+            rst_n <= 1'b1;
+            aresetn <= 1'b1;
+            repeat (4) aclk_step;
+        end else begin
+            power_up_release;
+        end
 
         // Registers, set store and an activation with swap
         axi_read(12'h000, read_data, response);

@@ -3,8 +3,13 @@
 
 package halfmoon_dpd_tb_model;
 
-  // Must equal the default of halfmoon_dpd, which the bench reads back from INFO.
+  // Must equal the SLOTS of halfmoon_dpd, which the bench reads back from INFO. The default build
+  // leaves the design at its default of 8, and HALFMOON_DPD_SLOTS builds both at another value.
+`ifdef HALFMOON_DPD_SLOTS
+  localparam int SLOTS = `HALFMOON_DPD_SLOTS;
+`else
   localparam int SLOTS = 8;
+`endif
 
   localparam int LATENCY = 39;
   localparam int FRAME = 6;
@@ -396,6 +401,9 @@ package halfmoon_dpd_tb_model;
     static int source_wait = 0;
     static int held_through_reset = 0;
     static int discarded_at_reset = 0;
+
+    // frame starts at L + 1 with TVALID high, where s_axis_tready must be low
+    static int frame_start_at_reset = 0;
 
     static function bit source_wants();
       if (source_period > 0 && ((cycle + 1) % source_period != source_phase || cycle + 1 < source_from))
@@ -1208,7 +1216,11 @@ module halfmoon_dpd_tb;
   logic [7:0] scan_in = 0;
   wire [7:0] scan_out;
 
+`ifdef HALFMOON_DPD_SLOTS
+  halfmoon_dpd #(.SLOTS(SLOTS)) dut (
+`else
   halfmoon_dpd dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .aclk(aclk),
@@ -1291,8 +1303,10 @@ module halfmoon_dpd_tb;
     longint now;
     logic [128:0] expected_capture;
     bit was_accepted;
+    longint ready_before;
 
     now = bench::cycle;
+    ready_before = last_ready;
     if (now > watchdog_cycles) begin
       bench::fail($sformatf("watchdog: still running after %0d cycles", watchdog_cycles));
       bench::finish_now();
@@ -1324,6 +1338,15 @@ module halfmoon_dpd_tb;
     if (one_cycle_pulse && !rst_n) begin
       rst_n <= 1;
       one_cycle_pulse = 0;
+    end
+
+    // The registered reset is low from L + 1, so no sample may be taken there even where a frame
+    // starts. The reset at power-up is left out.
+    if (now == core_low_edge + 1 && core_high_edge >= 0) begin
+      if (s_axis_tvalid && ready_before >= 0 && now - ready_before == FRAME)
+        bench::frame_start_at_reset++;
+      if (s_axis_tready)
+        bench::fail($sformatf("s_axis_tready high at cycle %0d, L + 1 of the core reset sampled low at cycle %0d", now, core_low_edge));
     end
 
     // s_axis_tready high from two clocks after rst_n until the first sample, whose acceptance
@@ -1504,7 +1527,7 @@ module halfmoon_dpd_tb;
     end
     if (!axi_in_reset && ready_after_axi_reset < 0 && (s_axi_awready || s_axi_wready || s_axi_arready))
       ready_after_axi_reset = now;
-    if ((axi_in_reset && now >= axi_low_edge + 4) || (!axi_in_reset && now <= axi_high_edge + 2))
+    if (now >= axi_low_edge + 4 && (axi_in_reset || now <= axi_high_edge + 2))
       if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_bresp != 0 || s_axi_arready || s_axi_rvalid || s_axi_rdata != 0 || s_axi_rresp != 0)
         bench::fail("an AXI4-Lite output is high during aresetn");
 
@@ -1971,6 +1994,50 @@ module halfmoon_dpd_tb;
     finish_test();
   endtask
 
+  // Samples taken by the core, each exactly `spacing` clocks after the one before
+  task automatic check_accept_spacing(int count, int spacing);
+    longint last_at = -1;
+    int taken = 0;
+    int waited = 0;
+    while (taken < count && waited < 2 * spacing * count + 100) begin
+      @(posedge clk);
+      waited++;
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (last_at >= 0 && bench::cycle - last_at != spacing)
+          bench::fail($sformatf("sample taken %0d clocks after the one before, expected %0d", bench::cycle - last_at, spacing));
+        last_at = bench::cycle;
+        taken++;
+      end
+    end
+    if (taken < count)
+      bench::fail($sformatf("only %0d of %0d samples taken at one every %0d clocks", taken, count, spacing));
+  endtask
+
+  // Set 1 holds entry 1 at 1.0 and zero in every other word of its eight rows. TVALID rises once
+  // every two frames and is then held high, and every result must leave exactly LATENCY clocks
+  // after its sample, for one cycle.
+  task automatic identity_stream();
+    table_t identity = with_entry('0, 1, 1.0, 0.0, 0, 0, 0);
+    read_check(INFO, OKAY, {8'd0, 8'(LATENCY), 8'(SETS), 8'(SLOTS)});
+    void'(bench::load_rows(1, identity, ROWS));
+    activate(1, 1, 1);
+    if (bench::activate_value != 32'h101 || bench::shadow[bench::active_bank][1][0] != 32'h0000_4000)
+      bench::fail("bench error: the identity set is not set 1 with word 0x880 = 0x00004000");
+
+    bench::source_period = 2 * FRAME;
+    bench::source_phase = int'((bench::cycle + 2) % (2 * FRAME));
+    bench::source_on = 1;
+    check_accept_spacing(24, 2 * FRAME);
+    @(posedge clk);
+    bench::source_period = 0;
+    check_accept_spacing(48, FRAME);
+    drain();
+    $display("identity set: %0d outputs checked, %0d of them measured from the first cycle of TVALID",
+             bench::outputs_checked, bench::from_valid_checked);
+    if (bench::from_valid_checked < 24)
+      bench::fail("fewer than 24 outputs of the source at one sample every two frames were measured from TVALID");
+  endtask
+
   task automatic test_tables();
     string legal_tables[10] = '{"r7_delay_one", "r7_delay_of_delay", "r8_chain", "r10_long_delays", "seven_delays",
                                 "long_delays_of_products", "r11_minus_j", "eleven_delays", "sixteen_entries",
@@ -1982,6 +2049,7 @@ module halfmoon_dpd_tb;
     table_t held;
     watchdog_cycles = 60000;
     start();
+    identity_stream();
     bench::source_on = 1;
 
     // legal tables at full rate, -j often at the input
@@ -2612,7 +2680,69 @@ module halfmoon_dpd_tb;
     check_status_known();
     check_status_known();
     wait_samples(20);
+
+    // rst_n from L to H - 1 around aresetn from La for one to four aclk edges, in mid-traffic
+    for (int low_offset = -5; low_offset <= 0; low_offset++)
+      for (int high_offset = low_offset + 1; high_offset <= 1; high_offset++)
+        for (int axi_edges = 1; axi_edges <= 4; axi_edges++)
+          notice_at_axi_reset(low_offset, high_offset, axi_edges);
+    wait_samples(20);
     finish_test();
+  endtask
+
+  function automatic string from_axi_low(int offset);
+    if (offset == 0)
+      return "La";
+    return $sformatf("La %s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // rst_n is sampled low from L = La + low_offset to H - 1 = La + high_offset - 1, and aresetn from La
+  // for axi_edges aclk edges. The notice reaches the AXI side at the first aclk edge from L + 2.
+  // If that is before La, STATUS has shown it and aresetn clears it, unless the core reset is
+  // still under way at La (H >= La). Otherwise CORE_RESET must read 1 once aresetn has ended.
+  task automatic notice_at_axi_reset(int low_offset, int high_offset, int axi_edges);
+    longint axi_low;
+    longint low_edge;
+    longint high_edge;
+    longint axi_high;
+    longint notice_edge;
+    bit expected;
+    int status_id;
+    wait_axi();
+    @(posedge aclk);
+
+    // both resets change at falling edges of clk, so that each is sampled at the next rising edge
+    axi_low = bench::cycle + 8;
+    low_edge = axi_low + low_offset;
+    high_edge = axi_low + high_offset;
+    axi_high = axi_low + 2 * axi_edges;
+    for (longint edge_cycle = bench::cycle + 1; edge_cycle <= axi_high || edge_cycle <= high_edge; edge_cycle++) begin
+      @(negedge clk);
+      if (edge_cycle == low_edge)
+        rst_n <= 0;
+      if (edge_cycle == high_edge)
+        rst_n <= 1;
+      if (edge_cycle == axi_low)
+        aresetn <= 0;
+      if (edge_cycle == axi_high)
+        aresetn <= 1;
+    end
+    while (core_in_reset || axi_in_reset || bench::cycle <= axi_high)
+      @(posedge clk);
+    if (core_low_edge != low_edge || core_high_edge != high_edge || axi_low_edge != axi_low || axi_high_edge != axi_high)
+      bench::fail($sformatf("bench error: rst_n seen from cycle %0d to %0d and aresetn from %0d to %0d, meant %0d to %0d and %0d to %0d",
+                            core_low_edge, core_high_edge, axi_low_edge, axi_high_edge, low_edge, high_edge, axi_low, axi_high));
+    bench::after_core_reset(0);
+
+    notice_edge = low_edge + 2 + low_edge % 2;
+    expected = high_edge >= axi_low || notice_edge >= axi_low;
+    status_id = bench::post_read(STATUS, OKAY, 0, 0);
+    wait_read(status_id);
+    $display("L = %s, H = %s, aresetn low from La = cycle %0d for %0d aclk edges: STATUS %08h, CORE_RESET expected %0d",
+             from_axi_low(low_offset), from_axi_low(high_offset), axi_low, axi_edges, bench::rd_data[status_id], expected);
+    bench::reset_seen = expected;
+    bench::reset_seen_known = 1;
+    bench::check_status(status_id);
   endtask
 
   // aresetn for three aclk edges with the bus idle, until the bench has seen it end
@@ -2838,15 +2968,18 @@ module halfmoon_dpd_tb;
   // H + 2 = S + 6k every later output must follow its sample's first TVALID by LATENCY. In the
   // rounds with a non-zero wait, rst_n ends w = (H + 2 - S) mod 6 clocks after the source's
   // phase, and every later sample must wait w clocks more. Each round then activates a set from
-  // bank 0, whose contents outlive the reset.
+  // bank 0, whose contents outlive the reset. In the last five rounds rst_n is low for one to
+  // five edges from L, where L + 1 starts a frame (S + w of the round before), so the source
+  // holds its sample at L + 1 and the core must take it at H + 2.
   task automatic test_reset_held_stream();
-    int low_phases[12] = '{2, 5, 0, 3, 5, 1, 4, 5, 2, 0, 3, 5};
-    int lengths[12] = '{6, 8, 13, 6, 11, 9, 7, 20, 6, 6, 10, 7};
-    int waits[12] = '{0, 0, 0, 1, 0, 0, 2, 0, 3, 0, 5, 0};
+    int low_phases[17] = '{2, 5, 0, 3, 5, 1, 4, 5, 2, 0, 3, 5, 5, 1, 4, 2, 1};
+    int lengths[17] = '{6, 8, 13, 6, 11, 9, 7, 20, 6, 6, 10, 7, 1, 2, 3, 4, 5};
+    int waits[17] = '{0, 0, 0, 1, 0, 0, 2, 0, 3, 0, 5, 0, 2, 5, 3, 2, 2};
     int source_phase = 4;
     int set_number;
     int dropped_before;
     int held_before;
+    int frame_starts_before;
     watchdog_cycles = 30000;
     start();
 
@@ -2865,6 +2998,7 @@ module halfmoon_dpd_tb;
     foreach (low_phases[round]) begin
       dropped_before = bench::dropped;
       held_before = bench::held_through_reset;
+      frame_starts_before = bench::frame_start_at_reset;
 
       // L at low_phases after the source's phase, H + 2 at waits after it, H at least lengths after L
       while (bench::cycle % FRAME != (source_phase + low_phases[round]) % FRAME)
@@ -2890,12 +3024,18 @@ module halfmoon_dpd_tb;
         bench::fail($sformatf("round %0d: %0d samples held through rst_n, expected 1", round, bench::held_through_reset - held_before));
       if (bench::dropped == dropped_before)
         bench::fail($sformatf("round %0d: no result was in flight at rst_n", round));
+      if (lengths[round] < FRAME) begin
+        if (core_high_edge - core_low_edge != lengths[round])
+          bench::fail($sformatf("bench error: round %0d: rst_n low for %0d edges, meant %0d", round, core_high_edge - core_low_edge, lengths[round]));
+        if (bench::frame_start_at_reset != frame_starts_before + 1)
+          bench::fail($sformatf("bench error: round %0d: L + 1 at cycle %0d is not a frame start with TVALID high", round, core_low_edge + 1));
+      end
     end
     drain();
-    $display("%0d outputs checked from the first cycle of TVALID, %0d samples held through rst_n, %0d handshakes at L + 1 discarded",
-             bench::from_valid_checked, bench::held_through_reset, bench::discarded_at_reset);
-    if (bench::discarded_at_reset == 0)
-      bench::fail("no handshake at L + 1");
+    $display("%0d outputs checked from the first cycle of TVALID, %0d samples held through rst_n, %0d of them presented at a frame start at L + 1",
+             bench::from_valid_checked, bench::held_through_reset, bench::frame_start_at_reset);
+    if (bench::discarded_at_reset != 0)
+      bench::fail($sformatf("%0d samples handshaken at L + 1", bench::discarded_at_reset));
     if (bench::from_valid_checked != bench::outputs_checked)
       bench::fail($sformatf("%0d outputs, %0d of them measured from TVALID", bench::outputs_checked, bench::from_valid_checked));
     finish_test();
