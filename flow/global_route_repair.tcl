@@ -56,12 +56,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 estimate_parasitics -global_routing
 utl::info FLW 932 "[llength $leaf_nets] leaf clock nets routed again on M4 to $::env(MAX_ROUTING_LAYER)"
 
-# Leaf clock drivers for the clock slew limit
-# The limit is 60 ps at the register clock pins at TT. Sign-off read 66.9 ps at 8c1dc7d on the pins of one leaf
-# that spans 56 um, whose worst pin read 85.1 ps at SS here; with a BUFx24 as its driver it fell below 41 ps. A
-# leaf whose worst clock pin reads over 60 ps at SS on the global routes gets a BUFx24 in place of its driver.
-# Every other cell stays put, so legalizing moves only the new driver, and only its two nets are routed again,
-# on the clock layers.
+# Leaf clock nets for the clock slew limit
+# The limit is 60 ps at the register clock pins at TT. Sign-off read 66.9 ps at 8c1dc7d on one leaf whose 40
+# registers span 56 um, and whose worst pin read 85.1 ps at SS here; a BUFx24 in place of its BUFx12 took it only
+# to 73.1 ps, since most of that slew is the wire's. A leaf whose worst clock pin reads over 60 ps at SS on the
+# global routes is therefore split in two along its longer side where it spans more than 40 um, with a second
+# BUFx12 on the same parent net and each driver at the middle of its half, and otherwise gets a BUFx24. Every
+# other cell stays put, so legalizing moves only these drivers, and only their nets are routed again, on the
+# clock layers.
 proc clock_pin_slew {iterm} {
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set vertex [lindex [$pin vertices] 0]
@@ -75,18 +77,28 @@ proc worst_leaf_slew {net} {
     }
     return $worst
 }
+proc centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
 sta::set_cmd_scene [sta::find_scene slow]
 sta::worst_slack_cmd max
 set leaf_slew_threshold 60
+set leaf_split_span [ord::microns_to_dbu 40]
 set leaf_driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set upsized {}
+set over {}
 set worst_before 0
 foreach net $leaf_nets {
     set slew [worst_leaf_slew $net]
     set worst_before [expr {max($worst_before, $slew)}]
     set driver [[$net getFirstOutput] getInst]
-    if {$slew > $leaf_slew_threshold && [[$driver getMaster] getName] in {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}} {
-        lappend upsized $driver $net $slew
+    if {$slew > $leaf_slew_threshold && [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+        lappend over $driver $net $slew
     }
 }
 set start_status [dict create]
@@ -98,10 +110,49 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M4-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-foreach {driver net slew} $upsized {
-    $driver swapMaster $leaf_driver_master
-    $driver setPlacementStatus PLACED
-    utl::info FLW 933 [format "leaf %s: %.1f ps at SS, driver %s now BUFx24" [$net getName] $slew [$driver getName]]
+set split_count 0
+set upsized_count 0
+foreach {driver net slew} $over {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($width, $height) > $leaf_split_span && [llength $sinks] >= 4} {
+        set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set first [lrange $sorted 0 [expr {$half - 1}]]
+        set second [lrange $sorted $half end]
+        set buffer [odb::dbInst_create $block [$driver getMaster] leaf_split_buffer_$split_count]
+        set split_net [odb::dbNet_create $block leaf_split_$split_count]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $split_net
+        foreach sink $second {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $split_net
+        }
+        $driver setPlacementStatus PLACED
+        $driver setLocation {*}[centre $first]
+        $buffer setLocation {*}[centre $second]
+        $buffer setPlacementStatus PLACED
+        lappend leaf_nets $split_net
+        utl::info FLW 933 [format "leaf %s: %.1f ps at SS over %.1f by %.1f um, split in two with %s" \
+            [$net getName] $slew [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [$buffer getName]]
+        incr split_count
+    } else {
+        $driver swapMaster $leaf_driver_master
+        $driver setPlacementStatus PLACED
+        utl::info FLW 933 [format "leaf %s: %.1f ps at SS over %.1f by %.1f um, driver %s now BUFx24" \
+            [$net getName] $slew [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [$driver getName]]
+        incr upsized_count
+    }
 }
 detailed_placement
 dict for {inst status} $start_status {
@@ -111,9 +162,15 @@ global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
-set worst_after 0
+set leaf_slews {}
 foreach net $leaf_nets {
-    set worst_after [expr {max($worst_after, [worst_leaf_slew $net])}]
+    lappend leaf_slews [list [worst_leaf_slew $net] [$net getName] [[[$net getFirstOutput] getInst] getName] \
+        [[[[$net getFirstOutput] getInst] getMaster] getName]]
 }
-utl::info FLW 934 [format "%d leaf drivers now BUFx24; worst clock pin slew at SS %.1f ps before, %.1f ps after" \
-    [expr {[llength $upsized] / 3}] $worst_before $worst_after]
+set leaf_slews [lsort -real -decreasing -index 0 $leaf_slews]
+foreach leaf [lrange $leaf_slews 0 4] {
+    utl::info FLW 935 [format "leaf %s: %.1f ps at SS after, driver %s (%s)" [lindex $leaf 1] [lindex $leaf 0] \
+        [lindex $leaf 2] [lindex $leaf 3]]
+}
+utl::info FLW 934 [format "%d leaves split, %d leaf drivers now BUFx24; worst clock pin slew at SS %.1f ps before, %.1f ps after" \
+    $split_count $upsized_count $worst_before [lindex $leaf_slews 0 0]]
