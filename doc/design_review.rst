@@ -198,8 +198,9 @@ run. Bench runs are named by their plusargs in ``design.json``.
        running. A set-store write in that cycle still waited for the swap
        inside the set store.
      - minor
-     - The activation or access that reached the core always completes. The
-       slave holds its READY outputs low after ``aresetn`` until the set
+     - An activation that has reached the core completes, and a set-store
+       write that has reached it either writes its word or changes nothing.
+       The slave holds its READY outputs low after ``aresetn`` until the set
        store reports no operation outstanding, and a cut activation neither
        answers a request nor sets the refused flag.
      - ``test=axi_reset``: ``aresetn`` behind a swap that waits for the old

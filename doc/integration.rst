@@ -540,8 +540,11 @@ OpenSTA's ``write_sdc`` from the block's own constraints on the routed
 database, so they source nothing and use no variables. Each creates both
 clocks on their pins and sets the uncertainty (27 ps setup, 10 ps hold), the
 5% derates, the 10% derate on the SRAMs, the drivers and loads and the port
-budgets above. ``scan_en`` is held at 0 in the functional mode and at 1 in
-the shift mode.
+budgets above. ``scan_en`` is held at 0 in the functional mode. In the shift
+mode it is timed as an input with the scan budgets of 3.0 ns, to every scan
+flop's ``SE`` pin, every clock gate's test enable and the gate at each chain
+output, since a tester changes it between the last shift edge and the capture
+edge.
 
 The port budgets count from the clock arrival at one register's clock pin
 (``-reference_pin``), the register nearest the mean clock arrival at SS, TT
@@ -552,11 +555,11 @@ block, and a new layout needs new files.
 We read a file with the hand-off netlist and SPEF and one corner's libraries
 (``read_verilog``, ``link_design``, ``read_sdc``, ``read_spef``), with
 recovery, removal and clock-gating checks enabled. The kit's clock gates make
-their falling output edge conditional on ``ENA`` or ``SE``, and with
-``scan_en`` held at 1 OpenSTA then passes no clock through them, which leaves
-1,446 scan inputs unconstrained in shift mode. Their sequential libraries must
-be read from copies with the condition ``(ENA) + (!ENA * SE)`` removed from
-the gate's ``combinational_fall`` arc. ``checks/handoff_constraints.sh``
+their falling output edge conditional on ``ENA`` or ``SE``, and with ``SE`` or
+``ENA`` held at 1 by case analysis OpenSTA passes no clock through them. No
+mode holds them at 1 now, but the check still reads the sequential libraries
+from copies with the condition ``(ENA) + (!ENA * SE)`` removed from the gate's
+``combinational_fall`` arc, which every mode of the block meets. ``checks/handoff_constraints.sh``
 (``make check-handoff-constraints``, the last step of ``make signoff``) does
 exactly this in a plain OpenSTA session that reads nothing outside
 ``build/views`` and the kit. It fails on any command other than plain SDC, on
@@ -604,9 +607,11 @@ reset, so a reset of one instance never cuts the row.
 
 At power-up both resets must be low for at least two edges of their own
 clocks with both clocks running, because the reset registers must first load
-the low level. They may be released in either order. After scan shift every
-register holds scan data, so both resets must be applied before functional
-use.
+the low level. ``aresetn`` must also be sampled low no later than the edge at
+which ``rst_n`` is first sampled high, or the AXI side, not yet reset, may
+take the notice of the core reset. They may be released in either order.
+After scan shift every register holds scan data, so both resets must be
+applied before functional use.
 
 A reset of ``rst_n`` alone must end on the sample cadence of the instance's
 source. If the source presents samples at ``clk`` edges S + 6k, ``rst_n`` must
@@ -620,9 +625,10 @@ release at any other phase delays every later sample by a fixed w = (H + 2 -
 S) mod 6 clocks until the next core reset. The reset control therefore needs
 each instance's source phase (a count modulo 6 on ``clk``) and must time the
 release in the ``clk`` domain, within the ``rst_n`` input budget. Results in
-flight at the reset are lost, and a handshake at L + 1 is discarded. The bench
-run ``reset_held_stream`` holds the rule (*Halfmoon-DPD ports and registers*,
-Sample stream).
+flight at the reset are lost. ``s_axis_tready`` is low from L + 1, the edge
+after ``rst_n`` is first sampled low, so the source keeps a sample that it
+presents there. The bench run ``reset_held_stream`` holds the rule
+(*Halfmoon-DPD ports and registers*, Sample stream).
 
 Scan
 ====

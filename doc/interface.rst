@@ -282,7 +282,7 @@ take the whole word whatever ``s_axi_wstrb`` says.
    * - ``INFO``
      - 7:0
      - ``SLOTS``
-     - constant 8
+     - constant, the parameter ``SLOTS``
      - entries per set
    * - ``INFO``
      - 15:8
@@ -326,12 +326,14 @@ take the whole word whatever ``s_axi_wstrb`` says.
      - a core reset happened since the last read of ``STATUS``
 
 Bits that the table does not name read as zero. ``INFO`` reads
-``0x00271008``. A read of ``ACTIVATE`` returns ``SET`` and ``SWAP`` of the
-last write to it, including a write answered with ``SLVERR``. ``REFUSED`` is
-set by a refused activation and cleared by an accepted one. ``CORE_RESET`` is
-set by every ``rst_n``, however short, and cleared by a read of ``STATUS``
-(the read that clears it returns 1) and by ``aresetn``. A core reset whose
-notice is still pending when ``aresetn`` ends sets it again.
+``0x00271000`` plus ``SLOTS``, which is ``0x00271008`` at ``SLOTS`` = 8. A
+read of ``ACTIVATE`` returns ``SET`` and ``SWAP`` of the last write to it,
+including a write answered with ``SLVERR``. ``REFUSED`` is set by a refused
+activation and cleared by an accepted one. ``CORE_RESET`` is set by every
+``rst_n``, however short, and cleared by a read of ``STATUS`` (the read that
+clears it returns 1). ``aresetn`` clears ``CORE_RESET``. A core reset that is
+still under way at La (H >= La), or whose notice has not reached ``STATUS``
+before La, sets it again once ``aresetn`` ends.
 
 Set store
 =========
@@ -343,10 +345,10 @@ of set s, row k and word w is at
 
     address = ``0x800`` + s * ``0x80`` + k * ``0x10`` + w * 4
 
-Row k holds entries 2k + 1 (words 0 and 1) and 2k + 2 (words 2 and 3). With
-``SLOTS`` = 8 a set uses rows 0 to 3. Rows 4 to 7 are stored and read back
-but never loaded. For example, entry 5 of set 3 is at ``0x9A0`` (word 0) and
-``0x9A4`` (word 1).
+Row k holds entries 2k + 1 (words 0 and 1) and 2k + 2 (words 2 and 3). A set
+uses rows 0 to ``SLOTS``/2 - 1, which are rows 0 to 3 at ``SLOTS`` = 8. The
+other rows are stored and read back but never loaded. For example, entry 5
+of set 3 is at ``0x9A0`` (word 0) and ``0x9A4`` (word 1).
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +376,8 @@ so a read accepted after the response returns the new bytes. Words may be
 written in any order. A write with ``s_axi_wstrb`` zero changes nothing and is
 answered ``OKAY``. A read returns the word from the idle bank. The contents of
 both banks survive both resets, and are undefined after power-up, so every
-word of a set's rows 0 to 3 must be written before the set is activated.
+word of the rows that a set uses must be written before the set is
+activated.
 
 Activation
 ==========
@@ -384,8 +387,8 @@ the set is loaded from the idle bank, and if it is accepted that bank becomes
 the active one. With ``SWAP`` = 0 it is reloaded from the active bank and the
 roles stay. The set is checked as it is loaded. An illegal set is refused with
 ``SLVERR``, ``REFUSED`` is set, and nothing else changes. A legal set is
-accepted with ``OKAY``. ``STATUS`` shows the new bank and set before the write
-response is raised.
+accepted with ``OKAY``. ``STATUS`` shows the new bank and set, or ``REFUSED``,
+before the write response is raised.
 
 Let W be the ``aclk`` edge at which the later of the AW and W handshakes of
 the ``ACTIVATE`` write happens, and B the ``aclk`` edge just before the first
@@ -393,8 +396,9 @@ one at which ``s_axi_bvalid`` is high. Every sample accepted before W uses
 the old set and every sample accepted after B uses the new one. A sample
 accepted from W to B uses either, and once one sample has used the new set
 every later one does. No sample is dropped and the stream keeps its full
-rate. If the new set changes any index field against the old one, the first
-sample that uses it restarts the history, as the specification describes.
+rate. If the new set changes any index field of entries 2 to ``SLOTS``
+against the old one, the first sample that uses it restarts the history, as
+the specification describes.
 
 Transfers
 =========
@@ -409,13 +413,56 @@ banks one at a time, in the order in which their handshakes completed (for a
 write, the later of AW and W). Of a read and a write completed at the same
 edge, the write goes first.
 
+Every response, and the return of the READY outputs after ``aresetn``, comes
+within the times below. They count ``clk`` edges from the edge named to the
+first edge at which the signal is high (La and Ha as under Resets), and hold
+for any traffic. A core reset only brings a response sooner. The figures are
+for ``SLOTS`` = 8 and 10. At 12 and 14 every figure but the set-store
+write's is 6 clocks longer, and at 16 it is 12 clocks longer, because the
+loader reads ``SLOTS``/2 rows and the sequencer decodes ``SLOTS`` - 1 entries
+before the switch, which waits for a frame boundary.
+
+.. list-table:: Response times
+   :header-rows: 1
+   :widths: 20 18 10 52
+
+   * - From
+     - To
+     - At most
+     - Case that sets it
+   * - W of an ``ACTIVATE`` write
+     - ``s_axi_bvalid``
+     - 54
+     - a sample accepted in every frame, and the write taken as the READY
+       outputs return after an ``aresetn`` that discarded the response of
+       the activation before it. The loader waits until the last sample of
+       the earlier set has passed cycle 34, and then loads, checks and
+       decodes the set. A write taken after a B handshake comes two clocks
+       later, and its figure is 52.
+   * - AR of a set-store read
+     - ``s_axi_rvalid``
+     - 58
+     - a read handshaken at W of such an ``ACTIVATE`` write with ``SWAP`` =
+       1, which waits until the banks have switched
+   * - later of AW and W of a set-store write
+     - ``s_axi_bvalid``
+     - 14
+     - a write taken while a set-store read is under way
+   * - Ha of an ``aresetn`` alone
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - 50
+     - ``aresetn`` sampled low at one ``aclk`` edge, La = W + 2, behind such
+       an ``ACTIVATE`` write, whose activation completes before the READY
+       outputs return
+
 Resets
 ======
 
 Each reset is registered once at its pin, so it acts one edge of its own clock
 after it is sampled. Let L be the first edge at which ``rst_n`` is sampled low
-and H the first edge at which it is sampled high again. For ``aresetn``, La
-and Ha are the corresponding ``aclk`` edges.
+and H the first edge at which it is sampled high again, and E1 the first
+``aclk`` edge at or after L + 2. For ``aresetn``, La and Ha are the
+corresponding ``aclk`` edges.
 
 .. list-table:: Core reset (``rst_n``) alone
    :header-rows: 1
@@ -425,7 +472,8 @@ and Ha are the corresponding ``aclk`` edges.
      - During
      - After
    * - ``s_axis_tready``
-     - low at edges L + 2 to H + 1. A handshake at L + 1 is discarded.
+     - low at edges L + 1 to H + 1, so a sample presented from L + 1 on stays
+       with the source
      - high at every edge from H + 2 until the first acceptance, then once per
        frame. A sample held through the reset is accepted at H + 2, so
        ``rst_n`` must end with H + 2 on the source's phase (see Sample
@@ -442,24 +490,28 @@ and Ha are the corresponding ``aclk`` edges.
      - unaffected
      - unaffected
    * - ``s_axi_awready``, ``s_axi_arready``
-     - an address can still be taken at the first ``aclk`` edge at or after
-       L + 2, and none after it
+     - an address can still be taken at E1, and none after it
      - high again from H + 4 or H + 5, whichever is an ``aclk`` edge. After
        a reset sampled low at one edge only, H + 6 when H is an ``aclk``
        edge.
    * - ``s_axi_wready``
-     - may take one data beat
+     - may take one data beat. A write whose AW handshake comes after the
+       reset then completes as usual.
      - as usual
    * - accepted ``ACTIVATE`` write, set-store read or write
      - answered ``SLVERR`` (read data zero). A response first seen at an
-       ``aclk`` edge up to L + 3 may be ``OKAY``.
+       ``aclk`` edge up to L + 3 may be ``OKAY``. An ``ACTIVATE`` or set-store
+       write whose AW handshake comes at or before E1 and whose W handshake
+       comes after E1 is answered ``SLVERR``, starts no activation and writes
+       no word.
      - as usual
    * - ``INFO``, ``STATUS``, ``ACTIVATE`` reads, undefined addresses
      - an accepted one completes as usual
      - as usual
    * - ``STATUS``
      - ``BANK``, ``ACTIVE_SET`` and ``REFUSED`` become 0, ``CORE_RESET``
-       becomes 1
+       becomes 1. The first ``STATUS`` read whose AR handshake comes at or
+       after E1 returns ``CORE_RESET`` 1.
      - as during
    * - ``ACTIVATE``
      - kept
@@ -495,8 +547,9 @@ or changes nothing.
    * - ``STATUS``
      - ``REFUSED`` and ``CORE_RESET`` become 0, ``BANK`` and ``ACTIVE_SET``
        kept unless an activation that reached the core switches them
-     - ``CORE_RESET`` becomes 1 again if the notice of a core reset was
-       still pending when ``aresetn`` ended
+     - ``CORE_RESET`` becomes 1 again after a core reset that was still
+       under way at La or whose notice had not reached ``STATUS`` before La
+       (Register fields)
 
 An ``ACTIVATE`` write whose handshakes both completed before La has reached
 the core and completes, with its switch of the bank roles and its ``BANK``
@@ -508,8 +561,15 @@ and which is free. After the reset the slave holds ``s_axi_awready``,
 outstanding, so no completion from before the reset can answer a later
 request. Software learns the outcome from ``STATUS``.
 
+Where the two resets overlap, a transfer whose address handshake comes at or
+before E1 counts as taken in the core reset. The READY outputs return from
+Ha + 4 at the earliest, once the core has no operation outstanding, and
+``s_axi_awready`` and ``s_axi_arready`` also wait until the core reset has
+ended, as after a core reset alone.
+
 At power-up both resets must be low for at least two edges of their own
-clocks with both clocks running. They may be released in either order. Once
+clocks with both clocks running, and ``aresetn`` must be sampled low at an
+``aclk`` edge no later than H. They may be released in either order. Once
 both are released ``STATUS`` reads ``0x200``.
 
 Requests that meet
@@ -538,8 +598,9 @@ Requests that meet
        been written back, so both words change
    * - Set-store read while an activation with ``SWAP`` = 1 runs
      - a read handshaken before W reads the old idle bank. A read handshaken
-       after W waits until the activation ends and reads the idle bank as it
-       is then. A read at W may do either, and returns the word of one bank.
+       after W waits until the activation has switched the banks or refused
+       the set, not for the B handshake, and reads the idle bank as it is
+       then. A read at W may do either, and returns the word of one bank.
    * - Set-store read while an activation with ``SWAP`` = 0 runs
      - runs at once on the idle bank
    * - Set-store write during an activation
@@ -551,8 +612,8 @@ Requests that meet
    * - Sample accepted at the edge of an activation
      - see Activation: before W old set, after B new set, between either
    * - Any transfer while the core is in reset
-     - see the core reset table: no new address, ``SLVERR`` for an accepted
-       transfer that needs the core
+     - see the core reset table: no new address after E1, ``SLVERR`` for an
+       accepted transfer that needs the core
    * - Transfer in the first cycle after ``rst_n`` ends
      - waits for ``s_axi_awready`` or ``s_axi_arready`` (see the core reset
        table) and then completes as usual
@@ -562,16 +623,19 @@ Requests that meet
      - accepted at H + 2 as sample 0, with its latency counted from H + 2.
        Later samples leave 39 clocks after their first ``s_axis_tvalid`` when
        H + 2 = S + 6k, and 39 + ((H + 2 - S) mod 6) clocks after it otherwise.
-   * - Sample handshaken at L or L + 1
-     - lost. One at L is in flight at the reset, and one at L + 1 is
-       discarded.
+   * - Sample presented at L or L + 1
+     - one accepted at L is in flight at the reset and is lost. At L + 1
+       ``s_axis_tready`` is low, so the source keeps its sample, and it is
+       accepted at H + 2 as sample 0.
    * - Transfer in the first cycle after ``aresetn`` ends
      - waits for its ready, at Ha + 4 at the earliest and after any core
        operation from before the reset, and then completes as usual
    * - Activation during ``aresetn``
      - completes if it reached the core before La, as above
-   * - ``aresetn`` while the notice of a core reset is pending
-     - ``CORE_RESET`` reads 1 after ``aresetn``
+   * - ``aresetn`` near a core reset
+     - ``aresetn`` clears ``CORE_RESET``. A core reset that is still under
+       way at La (H >= La), or whose notice has not reached ``STATUS`` before
+       La, sets it again once ``aresetn`` ends.
    * - ``rst_n`` during an activation
      - abandoned, ``SLVERR``, bank 0 and set 0
    * - Activation before the first sample after ``rst_n``

@@ -68,8 +68,8 @@ rising edge of ``clk``.
      - out
      - 1
      - ``clk``
-     - high from the core reset until the first sample, then in the first
-       cycle of each frame
+     - high from the end of the core reset until the first sample, then in
+       the first cycle of each frame
    * - ``m_axis_tdata``
      - out
      - 32
@@ -174,8 +174,9 @@ If ``rst_n`` ends at another phase, the held sample is still accepted at
 H + 2 and starts frame 0 there. Every later sample then waits
 w = (H + 2 - S) mod 6 clocks for its frame and leaves 39 + w clocks after its
 first ``s_axis_tvalid``. This latency is fixed until the next core reset, but
-it is not the specified one. A sample handshaken at L + 1 is discarded, and
-one accepted at L is lost with the other samples in flight.
+it is not the specified one. A sample accepted at L is lost with the other
+samples in flight. ``s_axis_tready`` is low from L + 1, so a sample presented
+there stays with the source and is accepted at H + 2.
 
 Basis construction
 ==================
@@ -303,9 +304,9 @@ accepted.
      - bases and the sample's coefficients loaded into the MAC staging
        register
    * - A + 32 to 35
-     - two MAC lanes form the split products of two entries each
+     - the MAC lanes form the split products of one entry each per clock
    * - A + 34 to 37
-     - exact accumulation of both lanes
+     - exact accumulation of all lanes
    * - A + 38
      - rounding and saturation into the output register
    * - A + 39
@@ -317,11 +318,14 @@ one product unit of exactly seven stages serves them all. A phase that the
 table does not use still takes its time, so the latency does not depend on
 the table.
 
-The MAC needs ``SLOTS`` / 2 = 4 of the six cycles of a frame, so a sample's
-lanes are done before the next sample's bases arrive. Each lane multiplies an
-18-bit basis by the upper and lower nine bits of an 18-bit coefficient in one
-stage and adds the two halves exactly in the next, like the product unit. The
-accumulator is exact, so the order of the entries does not change the result.
+The MAC has ``SLOTS``/4 lanes, rounded up (two at ``SLOTS`` = 8, three at 10
+and 12, four at 14 and 16), and takes a sample's entries in four steps at
+every ``SLOTS``, with zero in the lanes beyond the last entry. It therefore
+needs four of the six cycles of a frame, and a sample's lanes are done before
+the next sample's bases arrive. Each lane multiplies an 18-bit basis by the
+upper and lower nine bits of an 18-bit coefficient in one stage and adds the
+two halves exactly in the next, like the product unit. The accumulator is
+exact, so the order of the entries does not change the result.
 
 The latency of 39 clocks leaves 5 of the specification's 44 in reserve.
 
@@ -343,13 +347,15 @@ computed it (so a delay of a delayed basis sees that basis's own zeros).
 The history restarts in two cases.
 
 * When the core reset ends, the first accepted sample gets s = 0.
-* When an activation changes any index field of any entry compared with the
-  current set, the first sample that uses the new set gets s = -4. The four
-  samples with negative s have every delay basis at zero and are never
-  returned by a later delay, because delays only reach samples with s >= 0.
+* When an activation changes any index field of entries 2 to ``SLOTS``
+  compared with the current set, the first sample that uses the new set gets
+  s = -4. The four samples with negative s have every delay basis at zero and
+  are never returned by a later delay, because delays only reach samples
+  with s >= 0.
 
 An activation that changes only coefficients leaves the history running: the
-first sample that uses the new set continues the count.
+first sample that uses the new set continues the count. A restart that no
+sample has used yet stands for the next set.
 
 A restart never reaches back into samples accepted before it. Each sample
 keeps the set and the history index that it was accepted with, and a delay
@@ -406,7 +412,8 @@ from the active bank and the bank roles do not change. The activation runs in
 this order.
 
 #. With ``SWAP`` = 1, the idle bank is taken away from software at once.
-   Set-store reads and writes wait from this point until the activation ends.
+   Set-store reads and writes wait from this point until the banks have
+   switched or the set has been refused, not for the write response.
 #. The set's rows are read into the spare table copy and checked.
 #. If the set is illegal, it is refused. Nothing else changes, the bank roles
    stay as they were and the write response is ``SLVERR``.
@@ -463,8 +470,10 @@ to one is ignored with ``SLVERR``. Address bits 1:0 are ignored.
 
 The core reset sets the active bank and the active set to 0. Either reset
 clears the refused flag. ``aresetn`` also clears ``ACTIVATE`` and ``STATUS``
-bit 9, which is set again at once if a core reset is still waiting to be
-reported. The contents of both banks survive both resets.
+bit 9. Let La be the first ``aclk`` edge at which ``aresetn`` is sampled low.
+A core reset that is still under way at La (H >= La), or whose notice has not
+reached ``STATUS`` before La, sets bit 9 again once ``aresetn`` ends. The
+contents of both banks survive both resets.
 
 Resets
 ======
@@ -481,7 +490,8 @@ abandoned and never takes effect, so bank 0 is active after every core reset,
 whatever the roles were before it and however far a swap had got. After an
 odd number of swaps, software must therefore reload its set from bank 0 or
 swap again. A set-store write cut by the reset either writes its word or
-changes nothing. The AXI slave accepts no new address while the core is in
+changes nothing. The AXI slave takes no new address after E1, the first
+``aclk`` edge at or after L + 2, until its READY outputs return after the
 reset. A transfer that it has already accepted
 and that needs the core (``ACTIVATE`` or the set store) is answered with
 ``SLVERR``. The AXI side is told of every core reset, including one that lasts
@@ -490,9 +500,10 @@ set.
 
 ``aresetn`` resets the AXI side alone. While it is low, every AXI4-Lite
 output is low. The core keeps its active set and carries on. An activation
-or set-store access that has already reached the core always completes, with
-its switch of the bank roles, but without its response, and a refusal is not
-reported in ``STATUS``. After ``aresetn`` ends, ``s_axi_awready``,
+that has reached the core completes, with its switch of the bank roles but
+without its response, and a refusal is not reported in ``STATUS``. A
+set-store write that has reached the core either writes its word or changes
+nothing. After ``aresetn`` ends, ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` stay low until the core reports that it
 has no operation outstanding. The first transfer after the reset therefore
 sees the bank roles as that operation left them, a set-store write goes to
@@ -608,7 +619,9 @@ allowed: 107,488 synthesized cells and 122,237 cells in the final database of
 the release run at ``4dee4c6``, with the five SRAMs beside them. With scan
 flops swapped in, the standard cells take 12,656.1 um2 at the floorplan,
 which sizes the outline (see Floorplan). The synthesis ceiling is 150,000
-cells.
+cells. The present design has been synthesized at ``SLOTS`` = 8 only. Above
+8 the MAC gains a lane for every four slots, and the staging register, the
+basis registers and the table copies grow with ``SLOTS``.
 
 The first estimate was about 50,000 placed cells. It was built up per unit at
 ``SLOTS`` = 12 (62,000 cells), with one complex coefficient multiplier of
@@ -682,15 +695,15 @@ inside it.
 The estimate was low by about a factor of two, and nearly all of the miss is
 in the multiplies. A complex 18 by 18 multiply with its sums that meets the
 904 ps clock took about 8,700 cells in this library in the trial synthesis,
-against the 3,000 planned. The block now has four complex multipliers, two in
-series in the product unit and the two time-shared lanes of the MAC, each
-split into registered 18 by 9 halves. Registering every product cost about
-29,500 cells (trial synthesis record), and the two units together take
-80,000 of the 107,488 synthesized cells, about 20,000 for each multiplier
-with its operand selection, pipeline registers and sums. The estimate gave
-them 34,000. The basis registers, the history and the sequencer came out at
-2.1 to 2.6 times their estimates, which together account for most of the
-rest. Their excess was not broken down further.
+against the 3,000 planned. At ``SLOTS`` = 8 the block has four complex
+multipliers, two in series in the product unit and the two time-shared lanes
+of the MAC, each split into registered 18 by 9 halves. Registering every
+product cost about 29,500 cells (trial synthesis record), and the two units
+together take 80,000 of the 107,488 synthesized cells, about 20,000 for each
+multiplier with its operand selection, pipeline registers and sums. The
+estimate gave them 34,000. The basis registers, the history and the sequencer
+came out at 2.1 to 2.6 times their estimates, which together account for most
+of the rest. Their excess was not broken down further.
 
 From synthesis to the final database the count grows by 14,749 cells. The
 count after detailed placement is 112,488, of which 830 are at the top
@@ -745,4 +758,7 @@ Test
 With ``scan_en`` high, every register of the block is in one of eight scan
 chains between ``scan_in[i]`` and ``scan_out[i]``, and the SRAM chip enables
 are held off. Scan shift runs at 100 MHz on both clocks. In functional mode
-``scan_en`` is low.
+``scan_en`` is low. A tester changes ``scan_en`` between the last shift edge
+and the capture edge, so the shift mode times it like ``scan_in``, with the
+3.0 ns port budgets, at every scan flop, clock gate test enable and chain
+output gate.

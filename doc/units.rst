@@ -32,9 +32,9 @@ file in ``rtl/``.
      - three banks of four lines, prefetch registers, fill masking
    * - ``dpd_coef_mac``
      - ``clk``
-     - staging register, two time-shared complex multiply lanes and exact
-       accumulator, all loading on every clock, and output rounding into an
-       output register with an enable
+     - staging register, ``SLOTS``/4 time-shared complex multiply lanes
+       (rounded up) and exact accumulator, all loading on every clock, and
+       output rounding into an output register with an enable
    * - ``dpd_set_store``
      - ``clk``
      - two banks, read-modify-write AXI access to the idle bank, loader and
@@ -132,7 +132,9 @@ from ``aclk`` is stable for two ``clk`` cycles. A signal from ``clk`` to
 ``aclk`` edge sees only every other ``clk`` cycle. Requests and answers are
 therefore toggles or held levels, never one-cycle pulses. The core reset flag
 is set by the core while ``core_rst_n`` is low and cleared by the AXI side
-once it has acted on it.
+once it has acted on it. ``halfmoon_dpd`` passes that clear to the store only
+while ``axi_rst_n`` is high, because from the edge at which ``aresetn`` is
+sampled low the AXI side's record of the notice is about to be reset.
 
 A set-store word write reads its row, merges the word under its strobes and
 writes the row back, and the store toggles its acknowledge at the row write,
