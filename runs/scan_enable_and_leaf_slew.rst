@@ -1,0 +1,88 @@
+=====================================================
+scan_en in shift mode and the leaf clock slew at TT
+=====================================================
+
+Both changes of the flow at ``b80fe3c`` and ``7491b4d`` were tried on the flow
+of ``8c1dc7d`` rebuilt in a build folder of its own (``make cts``, then the
+global routing step alone, eight threads). Its tree stage gave the same
+figures as the release run of ``8c1dc7d`` (2,607 and 524 hold buffers, setup
+WNS +2.9 ps), so it is that run's database. Detailed routing was not run on
+it.
+
+scan_en
+=======
+
+The shift mode held ``scan_en`` at 1 by case analysis, and the flow's
+constraints put a false path on every path from it, so no path from
+``scan_en`` was timed anywhere. The shift constraints now time it as an input
+with the 3.0 ns budgets, and the flow gives its paths 8 clk cycles (5 to the
+chain outputs) counted at the launch, which is no looser than the shift mode
+(7,232 ps less 452 ps against 7,000 ps; 4,520 ps less 904 ps against 4,000
+ps), with hold at the launch edge.
+
+``checks/scan_enable_timing.tcl`` lists every ``SE`` pin of a scan flop or clock
+gate and every ``scan_out`` port, and fails unless each has a path from
+``scan_en`` for setup and for hold and no slack is negative. On the tree
+database at FF with placement parasitics::
+
+    old shift constraints:  scan_enable_ff  0 of 6363 endpoints timed for setup and hold, untimed: ...  FAIL
+                            scan_enable_ff  setup: no timed path from scan_en  FAIL
+                            scan_enable_ff  hold: no timed path from scan_en  FAIL
+    new shift constraints:  scan_enable_ff  6363 of 6363 endpoints timed for setup and hold  PASS
+                            scan_enable_ff  setup: worst slack 3482.2 ps at scan_out[7]  PASS
+                            scan_enable_ff  hold: worst slack -5.9 ps at u_mac/lane[0].partial_ri_lower[19]$_DFF_P_/SE  FAIL
+
+So the shift mode would have failed hold at FF. The ``SE`` pins nearest the
+port see a short branch of the ``scan_en`` tree, while the budget counts from
+the register mean. Setup has more than 3 ns to spare, so the tree stage now
+puts BUFx2 cells at the port until hold from ``scan_en`` reaches the flow's
+20 ps (FLW-0929). On the same tree with the flow's constraints::
+
+    [INFO FLW-0929] hold from scan_en -3.3 ps before, 23.0 ps after 3 pad buffers
+
+and no endpoint of ``scan_en`` was left under 20 ps. In the release run of
+``7491b4d`` the line read -0.8 ps before and 25.6 ps after 3 pad buffers.
+
+Leaf clock slew
+===============
+
+The release run of ``8c1dc7d`` failed sign-off on 12 register clock pins of one
+leaf (66.9 ps at TT against 60). At global routing the worst clock pin of
+each leaf is read at SS on the global routes. That leaf,
+``clknet_leaf_113_clk_regs``, was the worst at 85.1 ps. Its 40 registers span
+56.0 by 23.5 um with the BUFx12 driver in the middle, so most of the slew is
+the wire's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing pass
+     - Leaves changed
+     - Worst leaf pin at SS after
+   * - none (the flow of ``8c1dc7d``)
+     - 0
+     - 85.1 ps, ``clknet_leaf_113_clk_regs``
+   * - BUFx24 driver over 76 ps
+     - 1 upsized
+     - 73.1 ps
+   * - BUFx24 driver over 60 ps
+     - 8 upsized
+     - 73.1 ps, ``clknet_leaf_113_clk_regs`` (BUFx24); a gated row clock whose
+       BUFx16f became a BUFx24 rose from 60.0 to 66.0 ps
+   * - over 60 ps: split in two where the registers span more than 40 um,
+       else a BUFx24 driver, BUFx12 leaves only (``7491b4d``)
+     - 4 split, 3 upsized
+     - 60.4 ps, ``clknet_leaf_93_clk_regs`` (BUFx24)
+
+The split sorts the leaf's registers along its longer side, moves the second
+half to a new BUFx12 on the same parent net, and places each driver at the
+middle of its half. Every other cell is locked while the two drivers are
+legalized, and only their nets are routed again, on M4 to M7.
+
+How the SS figure of global routing maps to sign-off's TT figure after
+extraction was read off one leaf only (85.1 ps against 66.9 ps). The same
+leaves read in a separate OpenSTA session from the route guides gave other
+figures (64.2 ps at SS and 60.1 ps at TT on ``clknet_leaf_100_clk_regs``, which
+the flow read below 60 ps), so the session's own figures were used. Whether
+the split leaves and the rest meet 60 ps at TT is known only from the release
+run's sign-off.
