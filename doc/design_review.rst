@@ -188,9 +188,11 @@ run. Bench runs are named by their plusargs in ``design.json``.
      - ``test=reset_phase``: ``rst_n`` ending at each of the six phases of a
        periodic source, with activations before, beside and after the first
        sample. Every output is checked against the model and must come 39
-       clocks after TVALID first rose. ``test=reset_held_stream``: twelve
-       resets of ``rst_n`` alone in mid-traffic with TVALID held, seven at
-       the stated phase (39 clocks) and five at others (39 + w).
+       clocks after TVALID first rose. ``test=reset_held_stream``: seventeen
+       resets of ``rst_n`` alone in mid-traffic with TVALID held, twelve of
+       them as before (seven at the stated phase, 39 clocks, and five at
+       others, 39 + w) and five of one to five edges with L + 1 at a frame
+       start, where ``s_axis_tready`` must be low.
    * - S5
      - ``aresetn`` while a swap waits for the old table copy. The slave took
        transfers again at once, so a ``STATUS`` read in the first cycle after

@@ -163,7 +163,8 @@ so the shorter route here is mostly the thread count.
 - **A stream source held through a reset.** The specification now requires `rst_n` of an instance to end with
   H + 2 on its source's six-clock cadence, so a sample held through the reset starts frame 0 there and every
   later sample leaves 39 clocks after its first TVALID (39 + w at another phase). The model has the rule, and
-  the bench run `reset_held_stream` asserts every later sample's latency over twelve resets in mid-traffic
+  the bench run `reset_held_stream` asserts every later sample's latency over seventeen resets in mid-traffic,
+  five of them one to five edges long with L + 1 at a frame start, where `s_axis_tready` must be low
   (`doc/plan.rst`, Sample stream).
 - **Planned size.** The specification gives the size at `SLOTS` = 8 with its derivation, beside the first
   estimate of about 50,000 cells, which was low by about a factor of two, nearly all of it in the multiplies
@@ -202,8 +203,10 @@ so the shorter route here is mostly the thread count.
 - Each own check has been seen to fail on a bad input (`runs/own_checks_bad_inputs.rst`).
 - The classes of violation met on the way to sign-off, with cause, fix and record, are in
   `runs/closure_summary.rst`.
-- **RTL freeze** at `715524e`, the last commit that changed `rtl/`. The release settles the held-stream case in
-  the specification without an RTL change.
+- **RTL.** `rtl/` last changed at `b80fe3c`: the MAC has `SLOTS`/4 lanes, rounded up, at every `SLOTS`,
+  `s_axis_tready` is low from L + 1, and the core reset notice is cleared only from an AXI side out of reset.
+  Before that, `8c1dc7d` added the SRAM clock gates, after the RTL freeze at `715524e` that 1.0 and 1.1 were
+  built from. Each of these RTL changes is carried by a new layout run from synthesis.
 
 ## Open items
 
@@ -238,9 +241,9 @@ so the shorter route here is mostly the thread count.
   82 ps of setup slack at SS, beside the 92 ps of setup uncertainty with the allowance; nothing fails, but a
   larger allowance would meet it first.
 - **Clock slew margin** at TT: 59.6 ps against 60, 0.4 ps of margin (2.2 ps at `4dee4c6`), on a set-store register that is also the latest `clk` sink. Why the route moved it was not traced.
-- **The hand-off constraints need the kit's sequential libraries read without the clock gates' condition**
-  `(ENA) + (!ENA * SE)`, as `checks/handoff_constraints.tcl` does, or OpenSTA leaves 1,446 scan inputs
-  unconstrained in shift mode.
+- **The hand-off constraint check reads the kit's sequential libraries without the clock gates' condition**
+  `(ENA) + (!ENA * SE)`, which with `scan_en` held at 1 left 1,446 scan inputs unconstrained in shift mode. The
+  shift mode no longer holds `scan_en`; whether the plain libraries now serve was not tried.
 - **DRC** is read on sampled windows: the deck runs on 66 of the die's 330 windows that `signoff` draws.
 - **CI time** is near its 20 minute aim when another run shares the machine.
 
@@ -248,14 +251,14 @@ so the shorter route here is mostly the thread count.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls `make -k -j3 test`, the bench beside the flow): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with `signoff run --early` on it, and the floorplan and scan check |
+| `make test` | what CI runs (`.ci/run` calls `make -k -j3 test`, the bench beside the flow): the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation (a long reset and power-up in both orders), the bench at `SLOTS` = 12 and 16 (`checks/bench_slots.sh`), the flow through global placement with `signoff run --early` on it, and the floorplan and scan check |
 | `make synth floorplan place cts route eco final` | the flow stage by stage, each database kept in `build/flow/results/asap7/halfmoon_dpd/r12`; `eco` is the threshold-swap ECO on the routed database, clock pass first and SLVT recovery after hold, then the hold ECO (`flow/hold_eco.tcl`) |
 | `make crossings` | every path between `clk` and `aclk` with the allowance, func and shift at SS and FF, by direction and kind (`build/eco/crossings/summary.rst`) |
 | `make views` | the hand-off in `build/views` from the final database (see Hand-off) |
 | `make check-models check-abutment check-lef` | the Liberty models against the routed block, two abutted instances on those models, and the LEF's outline, capture bus tracks and supply pins |
 | `make check-handoff-constraints` | each mode's hand-off SDC in plain OpenSTA against the sign-off run's worst slacks, after `signoff run` |
 | `make picture` | the floorplan picture `runs/floorplan_COMMIT.png` from the final database |
-| `make check-own` | the project's own checks on the final database: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share and count, the utilization of the floorplan, the hold buffers at scan inputs and the scan chain length |
+| `make check-own` | the project's own checks on the final database: clock insertion delay and skew at SS and FF, the layers of the leaf clock wire, the SLVT share and count, the utilization of the floorplan, the hold buffers at scan inputs, the scan chain length, and every endpoint of `scan_en` timed in shift mode at SS and FF with its slack (`checks/scan_enable_timing.tcl`) |
 | `make signoff` | the release run, from a clean checkout to the 1.2 GDS, then the own checks and the scan shift simulation on its database, the mutant proofs, the model, abutment and LEF checks, `make crossings`, the allowance's derivation, `signoff run signoff/halfmoon_dpd_r12.toml --record` and the hand-off constraint check; every part runs and any failure fails it |
 
 A stage runs again only when the content of its inputs changes (`flow/stamp`). `build/` may be a link to a cache
