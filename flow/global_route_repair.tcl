@@ -59,11 +59,13 @@ utl::info FLW 932 "[llength $leaf_nets] leaf clock nets routed again on M4 to $:
 # Leaf clock nets for the clock slew limit
 # The limit is 60 ps at the register clock pins at TT. Sign-off read 66.9 ps at 8c1dc7d on one leaf whose 40
 # registers span 56 um, and whose worst pin read 85.1 ps at SS here; a BUFx24 in place of its BUFx12 took it only
-# to 73.1 ps, since most of that slew is the wire's. A leaf whose worst clock pin reads over 60 ps at SS on the
-# global routes is therefore split in two along its longer side where it spans more than 40 um, with a second
-# BUFx12 on the same parent net and each driver at the middle of its half, and otherwise gets a BUFx24. Every
-# other cell stays put, so legalizing moves only these drivers, and only their nets are routed again, on the
-# clock layers.
+# to 73.1 ps, since most of that slew is the wire's. The gated trees of the set store have leaves whose BUFx16f
+# stands 20 um or more beyond the end of its registers. A leaf whose worst clock pin reads over 60 ps at SS on
+# the global routes is therefore split in two along its longer side where its registers span more than 40 um,
+# with a second driver of the same kind on the same parent net and each driver at the middle of its half.
+# Otherwise its driver moves to the middle of its registers, and a BUFx12 becomes a BUFx24. The SRAM clock
+# buffers stand where the tree stage put them. Every other cell stays put, so legalizing moves only these
+# drivers, and only their nets are routed again, on the clock layers.
 proc clock_pin_slew {iterm} {
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set vertex [lindex [$pin vertices] 0]
@@ -97,7 +99,14 @@ foreach net $leaf_nets {
     set slew [worst_leaf_slew $net]
     set worst_before [expr {max($worst_before, $slew)}]
     set driver [[$net getFirstOutput] getInst]
-    if {$slew > $leaf_slew_threshold && [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+    set macro 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set macro 1
+        }
+    }
+    if {$slew > $leaf_slew_threshold && !$macro
+            && [[$driver getMaster] getName] in {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}} {
         lappend over $driver $net $slew
     }
 }
@@ -112,11 +121,12 @@ set_routing_layers -signal M4-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 global_route -start_incremental
 set split_count 0
 set upsized_count 0
+set moved_count 0
 foreach {driver net slew} $over {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
+            lassign [$iterm getAvgXY] found x y
             lappend sinks [list $iterm $x $y]
         }
     }
@@ -147,11 +157,17 @@ foreach {driver net slew} $over {
             [$net getName] $slew [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [$buffer getName]]
         incr split_count
     } else {
-        $driver swapMaster $leaf_driver_master
+        set from [[$driver getMaster] getName]
+        if {$from eq "BUFx12_ASAP7_75t_L"} {
+            $driver swapMaster $leaf_driver_master
+            incr upsized_count
+        }
         $driver setPlacementStatus PLACED
-        utl::info FLW 933 [format "leaf %s: %.1f ps at SS over %.1f by %.1f um, driver %s now BUFx24" \
-            [$net getName] $slew [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [$driver getName]]
-        incr upsized_count
+        $driver setLocation {*}[centre $sinks]
+        utl::info FLW 933 [format "leaf %s: %.1f ps at SS over %.1f by %.1f um, driver %s (%s) moved to the middle%s" \
+            [$net getName] $slew [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [$driver getName] $from \
+            [expr {$from eq "BUFx12_ASAP7_75t_L" ? " as a BUFx24" : ""}]]
+        incr moved_count
     }
 }
 detailed_placement
@@ -172,5 +188,5 @@ foreach leaf [lrange $leaf_slews 0 4] {
     utl::info FLW 935 [format "leaf %s: %.1f ps at SS after, driver %s (%s)" [lindex $leaf 1] [lindex $leaf 0] \
         [lindex $leaf 2] [lindex $leaf 3]]
 }
-utl::info FLW 934 [format "%d leaves split, %d leaf drivers now BUFx24; worst clock pin slew at SS %.1f ps before, %.1f ps after" \
-    $split_count $upsized_count $worst_before [lindex $leaf_slews 0 0]]
+utl::info FLW 934 [format "%d leaves split, %d drivers moved, %d of them now BUFx24; worst clock pin slew at SS %.1f ps before, %.1f ps after" \
+    $split_count $moved_count $upsized_count $worst_before [lindex $leaf_slews 0 0]]
