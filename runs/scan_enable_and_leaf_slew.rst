@@ -79,6 +79,18 @@ half to a new BUFx12 on the same parent net, and places each driver at the
 middle of its half. Every other cell is locked while the two drivers are
 legalized, and only their nets are routed again, on M4 to M7.
 
+In the release run the pass at ``7491b4d`` left a gated row clock leaf of the
+set store at 77.1 ps: its BUFx16f stood at x = 159.5 um and its 15 registers
+at x = 180.3 to 209.9 um, and the pass took only BUFx12 leaves. From
+``d76a705`` it takes BUFx16f leaves too, and a driver that it does not split
+moves to the middle of its registers (and becomes a BUFx24 if it is a BUFx12).
+The run was stopped in detailed routing and restarted from global routing,
+with every earlier stage kept, since no input of theirs had changed::
+
+    [INFO FLW-0933] leaf clknet_leaf_113_clk_regs: 84.6 ps at SS over 45.1 by 23.8 um, split in two with leaf_split_buffer_2
+    [INFO FLW-0933] leaf clknet_3_5__leaf_u_set_store\/copies\[1\].rows\[2\].row_clock: 77.1 ps at SS over 29.6 by 25.6 um, driver ... (BUFx16f_ASAP7_75t_L) moved to the middle
+    [INFO FLW-0934] 3 leaves split, 9 drivers moved, 4 of them now BUFx24; worst clock pin slew at SS 84.6 ps before, 59.7 ps after
+
 How the SS figure of global routing maps to sign-off's TT figure after
 extraction was read off one leaf only (85.1 ps against 66.9 ps). The same
 leaves read in a separate OpenSTA session from the route guides gave other
