@@ -6,8 +6,9 @@
 # is repaired too. The round is the one of the clock allowance ECO of release 1.1 (eco/eco.tcl):
 #   1. the swapped database, its extracted parasitics at both corners, and the flow's constraints, whose allowance
 #      on the paths between clk and aclk is read after the functional ones;
-#   2. fillers out, incremental global routing started, hold repair with the flow's own cells;
-#   3. every other cell LOCKED, so that detailed placement moves only the new buffers, then back to its status;
+#   2. fillers out, incremental global routing started, a buffer on each net over its slew limit, hold repair
+#      with the flow's own cells;
+#   3. every other cell LOCKED, so that detailed placement moves only the new cells, then back to its status;
 #   4. the wires of every net with a new pin destroyed, global routing ended, detailed routing, fillers back;
 #   5. the database, with the constraints, for the final stage.
 # Each figure of the round is printed as an FLW-97x line for the run record.
@@ -68,13 +69,62 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 973 "[dict size $start_status] cells before the ECO, without fillers"
 
-# 2. Hold repair
+# 2. Slew and hold repair
 # The resizer times the nets that its buffers create from global-routing estimates, and the extraction after
 # detailed routing found up to 4.1 ps less hold slack on them in the clock allowance ECO of release 1.1
 # (runs/eco_clock_allowance.rst), so the repair aims 5 ps above every path's requirement. On the paths between
 # the two clocks it aims 8 ps higher still (eco/hold_repair_target.sdc), as that ECO did; the allowance alone is
 # read again afterwards. Setup is kept to no worse than 0 ps.
 global_route -start_incremental
+
+# Slew
+# The threshold swaps can make a driver only faster. In the release run of d76a705 an AOI221x1 drove an inverter
+# 77 um away and read 336 ps at SS against the 320 ps limit after them. The resizer sees only estimated wires,
+# which the extracted block no longer has, so each net with a pin over its limit in the extraction gets a
+# BUFx4 halfway between its driver and the middle of its loads, legalized and routed with the hold buffers.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set slew_pins [slew_violators]
+utl::info FLW 979 "[llength $slew_pins] pins over their slew limit on the routed block: [join $slew_pins {, }]"
+set slew_nets {}
+foreach name $slew_pins {
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    if {[lsearch -exact $slew_nets $net] < 0 && [$net getSigType] ne "CLOCK"} {
+        lappend slew_nets $net
+    }
+}
+set slew_buffer_count 0
+foreach net $slew_nets {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            incr load_x $x
+            incr load_y $y
+            incr loads
+        }
+    }
+    set x [expr {($driver_x + $load_x / $loads) / 2}]
+    set y [expr {($driver_y + $load_y / $loads) / 2}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name slew_buffer_$slew_buffer_count \
+        -net_name slew_net_$slew_buffer_count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    utl::info FLW 980 [format "net %s: BUFx4 slew_buffer_%d at (%.1f, %.1f) um" [$net getName] $slew_buffer_count \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr slew_buffer_count
+}
 source $::env(ECO_HOLD_TARGET_SDC)
 report_state "before repair, against the repair target"
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
@@ -89,12 +139,12 @@ foreach inst [$block getInsts] {
 }
 foreach name [dict keys $start_status] {
     if {[$block findInst $name] eq "NULL"} {
-        utl::error FLW 974 "hold repair removed $name, which this ECO does not allow"
+        utl::error FLW 974 "a repair removed $name, which this ECO does not allow"
     }
 }
-utl::info FLW 975 "[llength $new_cells] hold buffers added"
+utl::info FLW 975 "[llength $new_cells] cells added by the slew and hold repairs"
 
-# 3. Placement of the new buffers alone
+# 3. Placement of the new cells alone
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]] && [dict get $start_status [$inst getName]] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -109,8 +159,7 @@ foreach inst [$block getInsts] {
 check_placement
 
 # 4. Routing of the nets with new pins
-# The buffers change only the nets on their own pins: the net that each one is inserted on and the net that it
-# drives.
+# The new cells change only the nets on their own pins.
 set touched [dict create]
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
