@@ -98,3 +98,28 @@ figures (64.2 ps at SS and 60.1 ps at TT on ``clknet_leaf_100_clk_regs``, which
 the flow read below 60 ps), so the session's own figures were used. Whether
 the split leaves and the rest meet 60 ps at TT is known only from the release
 run's sign-off.
+
+Data slew on the routed block
+=============================
+
+Slew repair at global routing left 6 pins over their limit in the release
+run (6 before it, 6 after), and the threshold-swap ECO's slew rounds left two::
+
+    [INFO FLW-0943] slew round 3: 2 pins over their limit
+
+Both are on one net of the product unit: ``u_product/_67042_``, an
+AOI221x1 at x = 142.5 um, drives the inverter ``u_product/_67043_`` at x =
+65.4 um, 77 um away (336 ps at ``_67043_/A`` and 332 ps at ``_67042_/Y`` at SS
+in the flow's extraction, against 320 ps). A faster flavour can't mend that,
+and ``repair_design`` on the extracted block found nothing, since it reads
+only estimated wires (EST-0027). From ``dfbc06e`` the hold ECO puts a BUFx4
+halfway along each net with a pin over its limit in the extraction, and
+legalizes and routes it with the hold buffers. Tried on the swapped database
+of the release run, up to the hold repair::
+
+    [INFO FLW-0979] 2 pins over their slew limit on the routed block: u_product/_67043_/A, u_product/_67042_/Y
+    [INFO FLW-0980] net u_product/_26892_: BUFx4 slew_buffer_0 at (104.3, 95.0) um
+    [INFO FLW-0975] 9 cells added by the slew and hold repairs
+
+The release run was stopped in the hold ECO's detailed routing and restarted
+from the hold ECO, with every earlier stage kept.
