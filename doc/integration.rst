@@ -10,10 +10,9 @@ leaves at its east edge on the same tracks, so abutted instances connect with
 no routing between them. The ports and registers are specified in
 *Halfmoon-DPD ports and registers*.
 
-The clock tree figures, the models' clock arcs and the power are from the
-release run of 1.2 at ``8c1dc7d``, which built release 1.2 but ended SIGNOFF
-FAIL on clock slew at TT (``runs/release_8c1dc7d.rst``); until 1.2 is signed
-off, 1.1 is the release to integrate. The figures of the clock allowance
+The clock tree figures, the models' clock arcs, the abutment margins and the
+power are from the release run of 1.2 at ``dfbc06e``, which signed off
+(``runs/release_dfbc06e.rst``). The figures of the clock allowance
 are from the release run of 1.1 at ``10bf9dd`` (the ECO's database,
 written into the views by ``make views``); the build of ``62d8229`` gave the
 same figures. The others are from the
@@ -29,8 +28,13 @@ From release 1.1 to 1.2
 
 Release 1.2 is the block rebuilt from synthesis for power and area, with the
 function, pins, pin order, outline, supply pins and clock allowance of 1.1.
-Its RTL differs from 1.1's only in the SRAM clock gates (specification,
-Clocking, SRAM clock gating), which change no port and no register value.
+Its RTL differs from 1.1's in the SRAM clock gates (specification,
+Clocking, SRAM clock gating), which change no port and no register value,
+and in three mends that change what the ports show: ``s_axis_tready`` is low
+from L + 1 of a core reset, ``CORE_RESET`` is kept through a power-up in
+either order and across ``aresetn`` (*Halfmoon-DPD ports and registers*,
+Resets), and the MAC keeps the latency of 39 at every ``SLOTS`` (the block is
+built at 8). The shift mode's hand-off SDC now times ``scan_en``.
 Sign-off's ``frozen`` check compares the pins, the pin order and the outline
 of 1.2's final database with a DEF of 1.1's final database
 (``flow/frozen_start/halfmoon_dpd_1.1.def``).
@@ -167,11 +171,12 @@ row has its straps at n x 216.27 um plus the offsets above. A chip grid whose
 straps cross the row east to west meets every strap of every instance
 wherever it lies.
 
-The block's static IR drop, with 3 mW in each of its five SRAMs, reads 0.66%
-on ``VSS`` and 0.64% on ``VDD`` from its M9 pins (``signoff`` ir), against
+The block's static IR drop, with 3 mW in each of its five SRAMs, reads 0.58%
+on ``VDD`` and 0.32% on ``VSS`` from its M9 pins in release 1.2 (``signoff``
+ir), against
 2% per rail. The drop of the chip's grid up to those pins adds to it, so the
 chip's budget for the row must leave 2% for the block and hold its own drop
-within the rest. The block draws 54.3 mW at TT in the sustained workload in
+within the rest. The block draws 53.6 mW at TT in the sustained workload in
 release 1.2, against 75.8 mW in 1.1 (``signoff`` power, ``runs/r12_compare.rst``).
 
 Clocks
@@ -217,49 +222,49 @@ derates and their ``BUFx2_ASAP7_75t_L`` driver on the pin.
      - Sinks, tree buffers
    * - ``clk``
      - SS
-     - 337.0
-     - 306.3
-     - 283.5
-     - 53.6
-     - 6,156 (8 SRAM pins), 455
+     - 332.5
+     - 298.3
+     - 274.8
+     - 57.7
+     - 6,157 (8 SRAM pins), 479
    * - ``aclk``
      - SS
-     - 304.4
-     - 301.0
-     - 297.4
-     - 7.1
-     - 170, 35
+     - 331.3
+     - 323.6
+     - 320.8
+     - 10.5
+     - 170, 34
    * - ``clk``
      - FF
-     - 203.7
-     - 189.6
-     - 172.8
-     - 30.9
-     - 6,156 (8 SRAM pins), 455
+     - 215.5
+     - 193.3
+     - 178.1
+     - 37.4
+     - 6,157 (8 SRAM pins), 479
    * - ``aclk``
      - FF
-     - 174.5
-     - 171.3
-     - 167.5
-     - 6.9
-     - 170, 35
+     - 190.7
+     - 184.1
+     - 181.0
+     - 9.8
+     - 170, 34
 
 These are the figures of the final database in the release run of 1.2 at
-``8c1dc7d``. Release 1.1 read 331.3 ps of insertion delay and 40.0 ps of skew
+``dfbc06e``. Release 1.1 read 331.3 ps of insertion delay and 40.0 ps of skew
 for ``clk`` at SS. The skew of 1.2 is wider because the SRAM clock pins, each
-now behind its clock gate, arrive 7 to 14 ps before the registers' mean
-(the set store and history banks 0 and 1) or 17 ps after it (history bank 2)
-at SS, where 1.1's came within about 5 ps (``runs/r12_attempts.rst``).
+now behind its clock gate, arrive off the registers' mean (at ``8c1dc7d``, 7
+to 14 ps before it for the set store and history banks 0 and 1 and 17 ps
+after it for history bank 2, at SS), where 1.1's came within about 5 ps
+(``runs/r12_attempts.rst``).
 
 The chip's timing sees the insertion delay through the Liberty models, whose
 clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 They are written without the driver on the clock pin, since the chip's own
 tree drives it, and they read lower than the check above. The rest of the
 difference was not traced. The table gives the arcs of the models of the
-release run of 1.2 at ``8c1dc7d``, as ``checks/clock_tree_arcs.py`` reads
+release run of 1.2 at ``dfbc06e``, as ``checks/clock_tree_arcs.py`` reads
 them from the models (``python3 checks/clock_tree_arcs.py build/views
-OUT.rst`` writes this table). They differ from 1.1's by up to 14.5 ps (the
-minimum fall of ``clk`` at SS, 219.1 ps against 233.6 ps), so a chip that
+OUT.rst`` writes this table). They differ from 1.1's, so a chip that
 balanced its tree on 1.1's models balances it again on these.
 
 .. list-table::
@@ -274,40 +279,40 @@ balanced its tree on 1.1's models balances it again on these.
      - Max, fall (ps)
    * - SS
      - ``clk``
-     - 206.1
-     - 271.0
-     - 219.1
-     - 287.5
+     - 201.3
+     - 266.3
+     - 217.6
+     - 288.2
    * - SS
      - ``aclk``
-     - 226.8
-     - 243.2
-     - 255.7
-     - 271.9
+     - 248.9
+     - 268.9
+     - 282.1
+     - 301.8
    * - TT
      - ``clk``
-     - 160.1
-     - 207.2
-     - 167.5
-     - 217.2
+     - 161.2
+     - 205.2
+     - 170.4
+     - 217.6
    * - TT
      - ``aclk``
-     - 168.0
-     - 181.5
-     - 180.1
-     - 193.9
+     - 184.2
+     - 200.7
+     - 197.7
+     - 214.2
    * - FF
      - ``clk``
-     - 134.2
-     - 171.6
-     - 139.3
-     - 180.3
+     - 138.3
+     - 182.7
+     - 143.4
+     - 192.7
    * - FF
      - ``aclk``
-     - 134.1
-     - 145.6
-     - 139.3
-     - 151.6
+     - 146.9
+     - 161.1
+     - 152.3
+     - 167.2
 
 Every instance is the same layout and brings the same insertion delay, so the
 chip balances the row by delivering ``clk`` to all eight ``clk`` pins at one
@@ -317,7 +322,7 @@ instance the following.
 * Neighbouring ``clk`` pins within the margins of the abutment check below.
   It times the two instances with their clock pins on one net, so skew
   between them comes out of its slack. The east instance's ``clk`` may be at
-  most 85.7 ps later than the west one's (hold at FF) and at most 356.8 ps
+  most 94.6 ps later than the west one's (hold at FF) and at most 321.3 ps
   earlier (setup at SS).
 * ``aclk`` within 65 ps of ``clk`` at the pins of each instance, before or
   after it: the allowance of release 1.1, derived in the specification
@@ -586,11 +591,11 @@ path from the west instance.
      - Worst setup slack (ps)
      - Worst hold slack (ps)
    * - SS
-     - 356.8 (``east/cap_in_data[39]``)
-     - 191.9 (``east/cap_in_data[1]``)
+     - 321.3 (``east/cap_in_data[38]``)
+     - 213.4 (``east/cap_in_data[1]``)
    * - FF
-     - 579.1 (``east/cap_in_data[121]``)
-     - 85.7 (``east/cap_in_data[0]``)
+     - 570.0 (``east/cap_in_data[83]``)
+     - 94.6 (``east/cap_in_data[1]``)
 
 Both corners pass over all 129 bits.
 

@@ -297,3 +297,15 @@ area, standard cells and macros, with its utilization of the core.
      - 68.4 min at 14 threads, 36.0 GB; 22,566, 3,554, 2,765, 72, 4, 4, 0
      - 13,373 (sign-off), 116,865 cells
      - ``release_8c1dc7d.rst``, ``r12_attempts.rst``, ``r12_compare.rst``; SIGNOFF FAIL on clock slew at TT (66.9 ps against 60), every other check passed
+   * - ``b80fe3c`` to ``dfbc06e``, release 1.2 run
+     - ``make signoff`` from an empty build folder, the clone moved forward between stages (restarts from global
+       routing and from the hold ECO): 1.2 with the RTL mends, ``scan_en`` timed, the leaf clock pass and the slew
+       buffer
+     - +6.07 (sign-off)
+     - 0
+     - +4.52 at FF with the allowance (sign-off); hold ECO added 8 hold buffers and 1 slew buffer
+     - 0
+     - 34.8 min at 14 threads, 35.2 GB; 21,768, 3,271, 2,324, 71, 4, 4, 0
+     - 13,019 (sign-off), 113,414 cells
+     - ``release_dfbc06e.rst``, ``scan_enable_and_leaf_slew.rst``; every sign-off check passed with ``--release``
+       once the record row was committed; ``make`` exit 2 on the utilization and model own checks
