@@ -20,7 +20,9 @@ at ``dfbc06e``:
   changed only ``flow/hold_eco.tcl``, and ``make signoff`` started again at
   01:16:55 with ``hold_eco: inputs changed``, keeping everything before it.
 
-The commits after ``dfbc06e`` change records, documents and the README only.
+``make signoff`` ended at 02:28:35 with exit status 2, on the two own checks
+under Misses, 5 h 6 min after the first start. The commits after ``dfbc06e``
+change records, documents and the README only.
 No single run from an empty folder at ``dfbc06e`` was made. Beside the run
 ran a CI-style ``make -k -j3 test`` in another clone (23:58 to 00:10), short
 OpenROAD sessions that read copies of the run's databases for the records,
@@ -69,8 +71,9 @@ Stages
    * - views, own checks, scan shift, mutant proofs, model, abutment and LEF
        checks, crossings, allowance, ``signoff run --record``, hand-off
        constraints
-     - from 01:43
-     -
+     - 01:43:43 to 02:28:35
+     - ``SIGNOFF PASS halfmoon_dpd_r12: 28 passed``; hand-off constraints
+       PASS in both modes at SS, TT and FF
 
 Sign-off
 ========
@@ -89,8 +92,12 @@ run in ``runs/signoff.csv``::
     figures: synth_cells=1.0473e+05 cell_area_um2=13019 power_mw=53.617 setup_slack_ns=0.00607 hold_slack_ns=0.004523
     SIGNOFF FAIL halfmoon_dpd_r12 (not signed off): 29 passed; failed: record
 
-The ``--release`` run after the row was committed is given in the README,
-Releases, with its commit.
+With the run's rows committed to ``runs/signoff.csv`` at ``7493016``, the
+same command from a working copy of ``7493016`` on the same build, from
+02:27:09 to about 02:42::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS halfmoon_dpd_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures of sign-off (``report.json``): placed cells 113,414, cell area
 13,019 um2, power 53.62 mW at TT on the workload, setup +6.07 ps at SS, hold

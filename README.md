@@ -6,32 +6,47 @@ that sample and its history, weights them with the active coefficient set and ha
 interface a fixed 39 clocks later. It is hardened as an arrayable ASAP7 macro with five SRAM macros, and eight
 copies sit in a row on the chip with the capture bus running straight through them.
 
-![Floorplan of the release run of 1.2 at 8c1dc7d: the five SRAMs, the cells by unit and the pin groups](runs/floorplan_8c1dc7d.png)
+![Floorplan of the release run of 1.2 at dfbc06e: the five SRAMs, the cells by unit and the pin groups](runs/floorplan_dfbc06e.png)
 
-*The final database of the release run of 1.2 at `8c1dc7d` (216.27 x 144.18 um): the five SRAMs with their
+*The final database of the release run of 1.2 at `dfbc06e` (216.27 x 144.18 um): the five SRAMs with their
 instance names, the standard cells coloured by unit and the pin groups. Made by the commands of `make picture`
 (`flow/picture/floorplan_cells.tcl` and `flow/picture/floorplan_picture.py`) on that run's build.*
 
-**Status: Release 1.2 built at `8c1dc7d` and not signed off: its release run ended SIGNOFF FAIL on clock slew at TT alone (66.9 ps on 12 register clock pins against 60). Release 1.1 at `10bf9dd` stays the signed-off release.**
-Release 1.2 is the block rebuilt from synthesis for power and area, with the function, pins, pin order,
-outline and clock allowance of 1.1. Two changes, each from the baseline measured on 1.1's final database
-(`runs/r12_baseline.rst`):
+**Status: Release 1.2, built at `dfbc06e`, is signed off: `SIGNOFF PASS halfmoon_dpd_r12: 30 passed` with
+`signoff run --release` at `7493016` on its release run's build. Its `make signoff` ends with exit status 2 on two own checks, listed under Open items: the utilization at the floorplan
+(52.64% against 53.0 to 55.0, with the outline fixed) and one early clock-to-output arc of the Liberty models
+(`s_axis_tready`).**
+
+Release 1.2 is the block rebuilt from synthesis for power and area, with the pins, pin order, outline and clock
+allowance of 1.1, and with four defects of 1.1 mended:
 
 - **SRAM clock gates.** The kit's SRAM views charge 1.345 pJ on every edge of every macro clock pin, enabled or
-  not, and the eight pins took 23.8 mW of 1.1's 75.8 mW, while the set-store banks are enabled in about 1% of
-  clocks and the history ports in 9 to 16%. Each SRAM clock pin now has its own clock gate, enabled by its
-  port's enable, with its test enable on `scan_en` (`rtl/dpd_set_ram.v`, `rtl/dpd_history_ram.v`; the
-  specification, Clocking, SRAM clock gating). Power on the workload at TT: 54.30 mW against 75.84.
-- **Scan-link hold where it is needed.** 1.1 repaired every hold path to 20 ps at the tree stage, so each scan
-  link within a clock leaf took a buffer that only shift uses. The tree stage now repairs links within a leaf to
-  0 ps and links between leaves to 15 ps, and a hold ECO on the routed block (`flow/hold_eco.tcl`) repairs what
-  the extraction still shows under 5 ps; it found nothing. Hold buffers at scan inputs: 524 against 5,636.
-  The threshold-swap ECO also returns SLVT cells with 60 ps of setup slack to LVT.
+  not, and the eight pins took 23.8 mW of 1.1's 75.8 mW. Each SRAM clock pin now has its own clock gate,
+  enabled by its port's enable, with its test enable on `scan_en` (the specification, Clocking, SRAM clock
+  gating). Power on the workload at TT: 53.62 mW against 75.84.
+- **Scan-link hold where it is needed.** The tree stage repairs scan links within a leaf to 0 ps and between
+  leaves to 15 ps, and a hold ECO on the routed block repairs what the extraction still shows under 5 ps. Hold
+  buffers at scan inputs: 609 against 5,636. The threshold-swap ECO also returns SLVT cells with 60 ps of
+  setup slack to LVT.
+- **The MAC at every `SLOTS`.** It has `SLOTS`/4 lanes, rounded up, over four steps, so the latency is 39 and
+  one sample is taken per frame at every even `SLOTS` from 8 to 16 (two lanes at 8, as before); the bench runs
+  at 12 and 16 (`make test-slots`).
+- **Resets.** `s_axis_tready` is low from L + 1, and the core reset notice is cleared only from an AXI side
+  out of reset, so `STATUS` shows `CORE_RESET` at power-up in either order and across `aresetn`.
+- **`scan_en` timed.** The shift mode times `scan_en` to every scan flop, clock gate and chain output with the
+  3.0 ns budgets, in sign-off and in the hand-off SDC, and the flow gives its paths multicycles no looser than
+  that (`constraints/halfmoon_dpd_flow.sdc`); three buffers at the port hold its tree's hold at FF.
+- **Clock slew at TT**, which failed 1.2's first release run at `8c1dc7d` (66.9 ps), is 59.82 ps: global
+  routing splits a leaf clock net whose registers span more than 40 um, or moves its driver to the middle of
+  them, where its worst pin reads over 60 ps at SS (`flow/global_route_repair.tcl`).
 
-The release run, `make signoff` at `8c1dc7d` from an empty build folder in a fresh clone, built 1.2 to the GDS, wrote its views and passed every own check (hold buffers at scan inputs 524 against 1,500, SLVT cells 5,180 against 6,992, scan chains 16.996 mm, clock insertion 337.0 ps and skew 53.6 ps at SS), the scan shift, the mutant proofs, the model, abutment, LEF, crossing, allowance and hand-off constraint checks, and ended `SIGNOFF FAIL halfmoon_dpd_r12 (not signed off): 26 passed; failed: clocks, goals` with `make` exit 2 after 4 h 21 min. Both failures are the clock slew at the registers at TT: 66.895 ps at `u_mac/staging[106]$_DFF_P_/CLK`, 12 of 6,318 pins over 60 ps (1.1: 59.6 ps). Every other goal of 1.2 is met: power 54.30 mW against 68.0, 116,865 placed cells against 117,000, 13,373 um2 against 13,400, setup +5.3 ps at SS, hold +6.3 ps at FF with the allowance
-(`runs/release_8c1dc7d.rst`). The attempt at the tree stage and global routing, judged before detailed
-routing, is in `runs/r12_attempts.rst`, and the table of power, cells and area by class against 1.1 in
-`runs/r12_compare.rst`.
+The release run, `make signoff` from an empty build folder in a fresh clone, started at `b80fe3c` and moved
+forward between stages to `dfbc06e`, so that each stage ran from the files it has at `dfbc06e`
+(`runs/release_dfbc06e.rst`). Every sign-off check passed, with placed cells 113,414 against 117,000, cell area
+13,019 um2 against 13,400, setup +6.07 ps at SS, hold +4.52 ps at FF with the allowance, clock skew 52.2 ps and
+clock slew 59.82 ps at TT. The scan_en, clock slew and data slew passes were tried on the flow of `8c1dc7d`
+first (`runs/scan_enable_and_leaf_slew.rst`), and the tests of the RTL mends are in
+`runs/rtl_defect_tests.rst`. The first release run of 1.2, at `8c1dc7d`, is in `runs/release_8c1dc7d.rst`.
 
 Release 1.1 at `10bf9dd` is release 1.0 with the clock allowance between `clk` and `aclk` (65 ps each way,
 `eco/allowance.sh`, `eco/clock_allowance.sdc`) and an ECO of 435 hold buffers on the 1.0 database
@@ -71,20 +86,23 @@ figures are from the release run at `10bf9dd` (`runs/release_10bf9dd.rst`): its 
 figure through an SRAM is an estimate.
 
 Release 1.2's own targets (goals in `signoff/halfmoon_dpd_r12.toml`, own checks in `make check-own`), from its
-release run at `8c1dc7d` (`runs/release_8c1dc7d.rst`), which did not sign off. The table below this one gives
-the specification's targets for 1.0 and 1.1.
+release run at `dfbc06e` (`runs/release_dfbc06e.rst`) and, for comparison, its first release run at `8c1dc7d`,
+which did not sign off. The table below this one gives the specification's targets.
 
-| Figure | 1.1, `10bf9dd` | 1.2 target | 1.2, `8c1dc7d` | Run |
-|---|---|---|---|---|
-| Power, TT, workload | 75.84 mW | at most 68.0 | 54.30 mW (SRAM clock pins 2.75 mW against 23.81) | `signoff` power, `runs/r12_compare.rst` |
-| Hold buffers ending at scan inputs, final database | 5,636 (5,673 through any buffer) | at most 1,500 | 524 | `make check-scan-hold-buffers` |
-| Placed cells, fill and taps apart | 120,951 | at most 117,000 | 116,865 | `signoff` goals |
-| Cell area | 13,665 um2 | at most 13,400 | 13,373 um2 | `signoff` goals |
-| SLVT cells | 6,992 | at most 6,992 | 5,180 | `make check-slvt-count` |
-| Setup at SS; hold at FF, TT, SS with the allowance | +5.6 ps; +6.05, +14.4, +26.7 ps | at least 0 | +5.3 ps; +6.3, +13.3, +21.4 ps | `signoff` slack |
-| Clock insertion and skew at SS | 331.3 / 40.0 ps | within 350 / 80 ps | 337.0 / 53.6 ps | `make check-clock-tree` |
-| Clock slew at the registers, TT | 59.6 ps | at most 60 ps | **66.9 ps, 12 pins over: fails** | `signoff` clocks and goals |
-| Scan chain length | 17.1 mm | at most 17.1 mm | 17.0 mm (16,996 um) | `make check-scan-chain-length` |
+| Figure | 1.1, `10bf9dd` | 1.2 target | 1.2, `8c1dc7d` | 1.2, `dfbc06e` | Run |
+|---|---|---|---|---|---|
+| Power, TT, workload | 75.84 mW | at most 68.0 | 54.30 mW | 53.62 mW | `signoff` power |
+| Hold buffers ending at scan inputs, final database | 5,636 | at most 1,500 | 524 | 609 | `make check-scan-hold-buffers` |
+| Placed cells, fill and taps apart | 120,951 | at most 117,000 | 116,865 | 113,414 | `signoff` goals |
+| Cell area | 13,665 um2 | at most 13,400 | 13,373 um2 | 13,019 um2 | `signoff` goals |
+| SLVT cells | 6,992 | at most 6,992 | 5,180 | 2,963 | `make check-slvt-count` |
+| Setup at SS; hold at FF, TT, SS with the allowance | +5.6 ps; +6.05, +14.4, +26.7 ps | at least 0 | +5.3 ps; +6.3, +13.3, +21.4 ps | +6.07 ps; +4.52, +5.67, +5.47 ps | `signoff` slack |
+| Clock insertion and skew at SS | 331.3 / 40.0 ps | within 350 / 80 ps | 337.0 / 53.6 ps | 332.5 / 57.7 ps (sign-off's skew 52.2 ps) | `make check-clock-tree` |
+| Clock slew at the registers, TT | 59.6 ps | at most 60 ps | 66.9 ps, 12 pins over: failed | 59.82 ps, no pin over | `signoff` clocks and goals |
+| Scan chain length | 17.1 mm | at most 17.1 mm | 17.0 mm (16,996 um) | 17.0 mm (16,996 um) | `make check-scan-chain-length` |
+| Paths from `scan_en` in shift mode | not timed | every endpoint timed, no negative slack | not timed | 6,363 of 6,363 endpoints; setup +3,491 ps, hold +88.2 ps at SS, +34.0 ps at FF | `make check-scan-enable-timing` |
+| Utilization at the floorplan | 53.6% | 53.0 to 55.0% | 53.6% | **52.64%: fails** (outline fixed, netlist smaller) | `make check-utilization` |
+| Liberty models against the routed block | every arc within 10 ps | within 10 ps | worst 1.8 ps | **873 of 874 arcs; `s_axis_tready` early clock-to-output 168.7 ps off: fails** | `make check-models` |
 
 | Target | Specification | 1.0, `47d7294` | 1.1, `10bf9dd` | Run |
 |---|---|---|---|---|
@@ -131,6 +149,17 @@ so the shorter route here is mostly the thread count.
 
 ## Closed
 
+- **The MAC at every `SLOTS`, `s_axis_tready` at L + 1 and the core reset notice.** Each defect has a test that
+  failed on the RTL before its mend and passes after it: the bench at `SLOTS` = 12 and 16 with the identity set
+  at one sample per frame and per 12 clocks, five held-stream rounds with L + 1 at a frame start, 84 overlaps of
+  `rst_n` and `aresetn`, and power-up in both orders with the reset registers forced in the four-state run
+  (`runs/rtl_defect_tests.rst`). Release 1.2 at `dfbc06e` carries the mends.
+- **`scan_en` in shift mode.** No mode held `scan_en` timed before; the shift constraints now time it with the
+  3.0 ns budgets, the hand-off shift SDC carries it, and `make check-scan-enable-timing` shows all 6,363
+  endpoints timed with their slack. It failed with 0 of 6,363 timed under the old constraints
+  (`runs/scan_enable_and_leaf_slew.rst`).
+- **Release 1.2's clock slew** at TT: 59.82 ps, no pin over, after the leaf pass of global routing; it failed at
+  `8c1dc7d` with 66.9 ps.
 - **Clock allowance (release 1.1).** The chip may deliver `aclk` up to 65 ps before or after `clk` at each
   instance, derived in the specification (Clocking) and carried by both modes' constraints and the hand-off SDC;
   the ECO on the 1.0 database closes every path between the clocks with it (worst hold at FF +6.05 ps) and
@@ -200,7 +229,9 @@ so the shorter route here is mostly the thread count.
   (`checks/mutant_equivalence/run.sh`, `runs/mutant_equivalence.rst`), and every other mutant is caught.
 - Every finding of the design review (R1 to R16) and of the second review (S1 to S6) has its fix and its test
   or run in `doc/design_review.rst`.
-- Each own check has been seen to fail on a bad input (`runs/own_checks_bad_inputs.rst`).
+- Each own check has been seen to fail on a bad input (`runs/own_checks_bad_inputs.rst`,
+  `runs/own_checks_r12_bad_inputs.rst`; the `scan_en` timing check in `runs/scan_enable_and_leaf_slew.rst`, the
+  bench at 12 and 16 and the power-up runs in `runs/rtl_defect_tests.rst`).
 - The classes of violation met on the way to sign-off, with cause, fix and record, are in
   `runs/closure_summary.rst`.
 - **RTL.** `rtl/` last changed at `b80fe3c`: the MAC has `SLOTS`/4 lanes, rounded up, at every `SLOTS`,
@@ -210,37 +241,45 @@ so the shorter route here is mostly the thread count.
 
 ## Open items
 
-- **Release 1.2 is not signed off: clock slew at TT.** Its release run at `8c1dc7d` read 66.895 ps of clock slew
-  at `u_mac/staging[106]$_DFF_P_/CLK`, 12 of 6,318 register clock pins over 60 ps, in both modes; every other
-  check and goal passed. The leaf that drives them was not traced in this run. The fix belongs on the routed
-  database as a scripted ECO stage (the leaf's driver or its wire), judged on the same check before a new
-  release run.
+- **Utilization at the floorplan** reads 52.64% against the own check's 53.0 to 55.0%. The outline is fixed by
+  the specification and the locked limits, and the mended MAC synthesizes 2,833 cells smaller at `SLOTS` = 8
+  (its lane sum is now a loop). The check is kept as it is and fails in `make signoff`.
+- **One arc of the Liberty models misses by 168.7 ps**: the early clock-to-output of `s_axis_tready` (model
+  411.8 ps at SS, the check's reading of the block 573.9 ps). The block's path from the ready register through
+  the new reset gate gives 431.9 ps when asked for by `-through`, but the timer's path list at the port, which
+  the check reads, holds only the later path from `core_rst_n`; why was not traced. The model is the earlier,
+  which is the safe side for hold at the top (`runs/release_dfbc06e.rst`).
+- **Clock slew margin at TT is 0.18 ps** (59.82 ps at `u_set_store/store_read_data[8]`), on a leaf that the
+  global routing pass read under its 60 ps at SS and left alone. The pass's SS figure on global routes is a
+  rough guide to sign-off's TT figure after extraction (85.1 ps there against 66.9 ps on one leaf of `8c1dc7d`);
+  a check of the TT slew on the routed block before sign-off was not built.
+- **Response times** in *Halfmoon-DPD ports and registers* (Transfers) were derived from the RTL and confirmed
+  by a simulation outside the repository; the project's testbench does not assert them.
+- **Power-up order.** `STATUS` reads `0x200` after power-up only if `aresetn` is sampled low no later than the
+  edge at which `rst_n` is first sampled high, as the ports document now says; the four-state run covers both
+  orders with the resets overlapping.
 - **The SRAM clock gates move the SRAM clocks off the registers' mean**: 7 to 14 ps before it for the set store
-  and history banks 0 and 1, 17 ps after it for bank 2, where 1.1's came within about 5 ps. The tree stage gave
+  and history banks 0 and 1, 17 ps after it for bank 2, where 1.1's came within about 5 ps. At `8c1dc7d` the tree stage gave
   about 1,000 more hold buffers to functional paths than 1.1's (2,607 against about 1,600), 906 more of them on
   data inputs through logic, in the set store, the AXI4-Lite slave and the delay history; the paths between the
   clocks take about 440 of them (`runs/r12_attempts.rst`). A finer placement of each gate (an extra stage or a
   level between parent and grandparent) was not built.
-- **The SLVT recovery of the swap ECO also swaps fill and decap cells** (5,919 of them in the ECO test), since
-  they have no signal pin; they carry no timing, but the pass's count overstates the logic cells recovered
+- **The SLVT recovery of the swap ECO also swaps fill and decap cells**, since they have no signal pin; they
+  carry no timing, but the pass's count (4,485 at `dfbc06e`) overstates the logic cells recovered
   (`runs/r12_attempts.rst`). It should skip cells without a signal pin.
-- **The hold ECO routes even when it adds nothing**: in 1.2's run it added 0 buffers and still spent 30 min in
-  detailed routing, which found and cleared 246 router violations on the swapped block in five passes. Where
-  those violations came from was not traced.
-
-- **Scan links within a leaf keep one hold buffer each** in 1.1 (5,636 at scan inputs). Release 1.2 repairs
-  them by leaf class and has 524 (above); it stays listed until 1.2 is signed off.
+- **The hold ECO's router finds violations on the swapped block**: 246 at `8c1dc7d`, where it added nothing,
+  and 280 at `dfbc06e`, where it added 9 cells on 18 nets; they were cleared in a few passes each time. Where
+  they come from was not traced.
 - **Scan chains are longer**: 17.1 mm of chain instead of 11.6 mm. Setup TNS at global routing read
   -15,084 ps against -11,682, and the ECO made 1,013 cells faster against the earlier run's 1,147 swaps in all.
-- **Detailed routing**: 89.6 minutes and 36.9 GB at 14 threads, with half of the violations left after the
-  second pass in the capture-bus band. Keeping the capture bus off M2 to M4 between the edges, or an adjustment
+- **Detailed routing**: 34.8 minutes and 35.2 GB at 14 threads in the run of `dfbc06e` (89.6 minutes for 1.0),
+  with half of the violations left after the second pass in the capture-bus band at 1.0. Keeping the capture bus off M2 to M4 between the edges, or an adjustment
   of M2 and M3 for that band alone, was not tried. Two routing runs can't share the machine.
 - **Clock insertion delay** still needs the ECO's SLVT clock pass. Holding the 28 clock gates out of the tree and
   hanging them on the register tree, as the SRAM clock pins are, was not built.
 - **The ECO's setup cost between the clocks.** The hold buffers took the resets from `aclk` to `clk` from 201 to
   82 ps of setup slack at SS, beside the 92 ps of setup uncertainty with the allowance; nothing fails, but a
   larger allowance would meet it first.
-- **Clock slew margin** at TT: 59.6 ps against 60, 0.4 ps of margin (2.2 ps at `4dee4c6`), on a set-store register that is also the latest `clk` sink. Why the route moved it was not traced.
 - **The hand-off constraint check reads the kit's sequential libraries without the clock gates' condition**
   `(ENA) + (!ENA * SE)`, which with `scan_en` held at 1 left 1,446 scan inputs unconstrained in shift mode. The
   shift mode no longer holds `scan_en`; whether the plain libraries now serve was not tried.
@@ -272,7 +311,7 @@ the project's sign-off. Only a run that `signoff` reports as SIGNOFF PASS is sig
 
 | Release | Commit | Build |
 |---|---|---|
-| 1.2 (not signed off) | `8c1dc7d` | `make signoff` at the head or at `8c1dc7d`; configuration `signoff/halfmoon_dpd_r12.toml`, flow variant `r12` |
+| 1.2 | `dfbc06e` | `make signoff` at the head or at `dfbc06e`; configuration `signoff/halfmoon_dpd_r12.toml`, flow variant `r12`; `--release` passed at `7493016`, whose figures are the run's rows in `runs/signoff.csv`. Its first release run at `8c1dc7d` did not sign off |
 | 1.1 | `10bf9dd` | `git checkout 10bf9dd && make signoff`: builds 1.0 (`signoff/halfmoon_dpd.toml`, variant `base`), the clock allowance ECO on it (`signoff/halfmoon_dpd_eco1.toml`, variant `eco1`) and 1.1's views |
 | 1.0 | `47d7294` | `git checkout 47d7294 && make signoff`; `make final` at `10bf9dd` rebuilds its database (the release run of 1.1 did, with the same sign-off figures where they were compared) |
 
