@@ -619,7 +619,9 @@ allowed: 107,488 synthesized cells and 122,237 cells in the final database of
 the release run at ``4dee4c6``, with the five SRAMs beside them. With scan
 flops swapped in, the standard cells take 12,656.1 um2 at the floorplan,
 which sizes the outline (see Floorplan). The synthesis ceiling is 150,000
-cells. The present design has been synthesized at ``SLOTS`` = 8 only. Above
+cells. Release 1.2 at ``dfbc06e`` has 104,730 synthesized cells, 2,833 fewer
+in the MAC, whose lane sum is written lane by lane, and 113,414 in its final
+database. The present design has been synthesized at ``SLOTS`` = 8 only. Above
 8 the MAC gains a lane for every four slots, and the staging register, the
 basis registers and the table copies grow with ``SLOTS``.
 
