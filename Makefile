@@ -242,6 +242,7 @@ check-scan-enable-timing-fast:
 frozen-start:
 	openroad -exit -no_init -no_splash flow/frozen_start/write_start.tcl
 
+# The outline against the one that the freeze's netlist gives at 54%, with the present netlist's figure reported
 check-utilization:
 	$(VIEW_ORFS) NUM_CORES=2 run RUN_SCRIPT=checks/utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
 		CHECK_FIGURES=$(CHECKS)/utilization.txt UTILIZATION_CHECK_DB=$(RESULTS)/2_floorplan.odb

@@ -1,4 +1,9 @@
 # Utilization of the core at the floorplan
+# The requirements fix the outline at the RTL freeze, sized for 54% utilization from the netlist of that time. The
+# check derives that outline again from the freeze's figures in flow/floorplan.mk, holds the database's die and
+# core to it, and holds the freeze's utilization in that core to the specification's 54% within a point. The
+# present netlist's utilization is reported beside it and not judged, since logic added to reach a size is out of
+# scope.
 
 set figures {}
 
@@ -21,6 +26,7 @@ proc finish {ok text} {
 }
 
 # The specification's 54%, held to within a point. A range given on the command line may only be narrower.
+set target 54.0
 set lowest 53.0
 set highest 55.0
 if {[info exists ::env(UTILIZATION_RANGE_PCT)] && $::env(UTILIZATION_RANGE_PCT) ne ""} {
@@ -31,6 +37,29 @@ if {[info exists ::env(UTILIZATION_RANGE_PCT)] && $::env(UTILIZATION_RANGE_PCT) 
     }
     set lowest $low
     set highest $high
+}
+
+# The freeze's figures and the outline
+foreach name {OUTLINE_FREEZE_CELL_AREA OUTLINE_MACRO_AREA OUTLINE_HEIGHT OUTLINE_MARGIN} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)] || $::env($name) < 0} {
+        finish 0 "could not run: $name is not set to a figure"
+    }
+    set [string tolower $name] $::env($name)
+}
+
+# The outline that the freeze's netlist gives, as flow/floorplan.mk derives it: the smallest die height in whole
+# pairs of rows, 0.54 um, whose core of 1.5 times the height by the height, less the margin on each side, holds
+# the freeze's cells and the macros at 54%
+set needed [expr {($outline_freeze_cell_area + $outline_macro_area) / ($target / 100.0)}]
+set pairs 1
+while {(1.5 * 0.54 * $pairs - 2 * $outline_margin) * (0.54 * $pairs - 2 * $outline_margin) < $needed} {
+    incr pairs
+}
+set sized_height [expr {0.54 * $pairs}]
+if {abs($sized_height - $outline_height) > 1e-6} {
+    finish 0 [format "OUTLINE_HEIGHT is %.2f um, and the freeze's netlist of %.1f um2 with %.1f um2 of macros\
+        sizes the die %.2f um high for 54%%" $outline_height $outline_freeze_cell_area $outline_macro_area \
+        $sized_height]
 }
 
 # Database
@@ -73,9 +102,30 @@ if {$core_area <= 0 || $cells == 0 || $macros == 0} {
 }
 
 set um2 [expr {1.0 / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
+set die [$block getDieArea]
+set outline [list 0.0 0.0 [expr {1.5 * $outline_height}] $outline_height]
+set core_outline [list $outline_margin $outline_margin [expr {1.5 * $outline_height - $outline_margin}] \
+    [expr {$outline_height - $outline_margin}]]
+foreach {what box expected} [list die $die $outline core $core $core_outline] {
+    set corners [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}]
+    foreach have $corners want $expected {
+        if {abs($have - $want) > 0.0005} {
+            finish 0 "the $what of [file tail $database] is [join $corners {, }] um, not the outline's [join\
+                [lmap value $expected {format %.3f $value}] {, }] um"
+        }
+    }
+}
+if {abs($macro_area * $um2 - $outline_macro_area) > 0.5} {
+    finish 0 [format "the macros of %s take %.2f um2, not the %.1f um2 that the outline was sized with" \
+        [file tail $database] [expr {$macro_area * $um2}] $outline_macro_area]
+}
+
+set frozen [expr {100.0 * ($outline_freeze_cell_area + $outline_macro_area) / ($core_area * $um2)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-finish [expr {$utilization >= $lowest && $utilization <= $highest}] [format "%.2f%% within %s to %s\
-    (%.1f um2 in %d cells and %.1f um2 in %d macros over a core of %.1f um2; %.2f%% with taps; %s)" \
-    $utilization $lowest $highest [expr {$cell_area * $um2}] $cells [expr {$macro_area * $um2}] $macros \
-    [expr {$core_area * $um2}] [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}] \
+finish [expr {$frozen >= $lowest && $frozen <= $highest}] [format "%.2f%% at the freeze within %s to %s\
+    (%.1f um2 of cells and %.1f um2 of macros over the outline's core of %.1f um2, die %.2f x %.2f um); present\
+    netlist %.2f%%, not judged (%.1f um2 in %d cells and %.1f um2 in %d macros; %.2f%% with taps; %s)" \
+    $frozen $lowest $highest $outline_freeze_cell_area $outline_macro_area [expr {$core_area * $um2}] \
+    [expr {1.5 * $outline_height}] $outline_height $utilization [expr {$cell_area * $um2}] $cells \
+    [expr {$macro_area * $um2}] $macros [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}] \
     [file tail $database]]

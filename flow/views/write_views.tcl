@@ -155,6 +155,39 @@ set libraries [concat $::env($library_list) $::env(ADDITIONAL_LIBS)]
 set timing [expr {[info exists ::env(VIEW_TIMING)] ? $::env(VIEW_TIMING) : "late"}]
 set early_model $views/early_arcs/halfmoon_dpd_$corner.lib
 
+# Clock-to-output groups of a model, as a dict from output pin to a list of {related pin, timing type, first and
+# last character of the group}
+proc clocked_arcs {text} {
+    set closing {}
+    set stack {}
+    foreach brace [regexp -all -inline -indices {[{}]} $text] {
+        set position [lindex $brace 0]
+        if {[string index $text $position] eq "\{"} {
+            lappend stack $position
+        } else {
+            dict set closing [lindex $stack end] $position
+            set stack [lrange $stack 0 end-1]
+        }
+    }
+    set arcs {}
+    foreach {match pin} [regexp -all -inline -indices {\mpin\("([^"]+)"\) \{} $text] {
+        set pin_name [string range $text {*}$pin]
+        set pin_end [dict get $closing [lindex $match 1]]
+        set start [lindex $match 1]
+        while {[regexp -start $start -indices {\n[ \t]*timing\(\) \{} $text timing]
+               && [lindex $timing 1] < $pin_end} {
+            set group_start [lindex $timing 0]
+            set group_end [dict get $closing [lindex $timing 1]]
+            set start $group_end
+            set group [string range $text $group_start $group_end]
+            if {![regexp {timing_type : (rising_edge|falling_edge);} $group -> type]
+                || ![regexp {related_pin : "([^"]+)";} $group -> related]} continue
+            dict lappend arcs $pin_name [list $related $type $group_start $group_end]
+        }
+    }
+    return $arcs
+}
+
 # Early session
 # write_timing_model gives a registered output one arc, from its latest arrival. In early analysis the timer
 # loads every net with the low end of each cell pin's capacitance range, so the block's earliest clock-to-output
@@ -212,7 +245,108 @@ read_spef $::env(VIEWS_SPEF)
 if {$timing eq "early"} {
     file mkdir [file dirname $early_model]
     write_timing_model -library_name halfmoon_dpd_$corner -cell_name halfmoon_dpd $early_model
-    utl::info FLW 958 "wrote $early_model"
+
+    # Earliest arrivals
+    # write_timing_model takes an output's latest arrival after each clock edge over all the registers that reach
+    # it. Where more than one register reaches an output (s_axis_tready: the sequencer's ready register and the
+    # core reset register), that is the slowest register's path, while early analysis needs the fastest's. Each
+    # early delay table is moved by the earliest arrival less the latest, both timed as write_timing_model times
+    # them, with the derates and port loads set aside. The rest of a table is the output driver's own load
+    # dependence, so the moved table is the one that write_timing_model would write from the earliest arrival.
+    # Port delays stay, since no input reaches an output; that is checked here, as the figures would then mix
+    # input paths in.
+    unset_timing_derate
+    set_load -pin_load 0 [all_outputs]
+    set_load -wire_load 0 [all_outputs]
+    foreach port [all_outputs] {
+        foreach start [get_fanin -to $port -startpoints_only -flat] {
+            if {[$start is_top_level_port] && [get_full_name $start] ne [get_full_name $port]} {
+                utl::error FLW 983 "input [get_full_name $start] reaches output [get_full_name $port], so the\
+                    early arcs can't be taken from the output's arrivals"
+            }
+        }
+    }
+    find_timing_paths -to [all_outputs] -path_delay min_max
+    set arrivals {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        foreach data_edge {rise fall} {
+            foreach side {max min} {
+                set paths [$vertex path_iterator $data_edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {[string match "* unclocked*" [$path tag]]} continue
+                    if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]
+                        || [sta::find_clock $clock] eq "NULL"} {
+                        utl::error FLW 984 "unparsed path tag at $name: [$path tag]"
+                    }
+                    set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set delay [sta::time_sta_ui [expr {[$path arrival]
+                        - [[sta::find_clock $clock] time $clock_edge]}]]
+                    set key [list $name [get_full_name [lindex [[sta::find_clock $clock] sources] 0]] \
+                        [dict get {rise rising_edge fall falling_edge} $clock_edge] $data_edge $side]
+                    if {[dict exists $arrivals $key]} {
+                        set delay [tcl::mathfunc::$side $delay [dict get $arrivals $key]]
+                    }
+                    dict set arrivals $key $delay
+                }
+                $paths finish
+            }
+        }
+    }
+
+    set model_file [open $early_model]
+    set text [read $model_file]
+    close $model_file
+    set replacements {}
+    set moved 0
+    set largest 0.0
+    set largest_arc ""
+    dict for {pin arcs} [clocked_arcs $text] {
+        foreach arc $arcs {
+            lassign $arc related type first last
+            set group [string range $text $first $last]
+            foreach data_edge {rise fall} {
+                foreach side {max min} {
+                    if {![dict exists $arrivals [list $pin $related $type $data_edge $side]]} {
+                        utl::error FLW 985 "$pin has a $type arc from $related in $early_model, and no $side\
+                            $data_edge arrival after that edge"
+                    }
+                }
+                set shift [expr {[dict get $arrivals [list $pin $related $type $data_edge min]]
+                    - [dict get $arrivals [list $pin $related $type $data_edge max]]}]
+                set table [format {\n\s*cell_%s\([^)]*\) \{[^\}]*values\("([^"]*)"\);} $data_edge]
+                if {![regexp -indices $table $group -> values]} {
+                    utl::error FLW 986 "the $type arc from $related to $pin in $early_model has no cell_$data_edge\
+                        values"
+                }
+                set numbers [lmap value [split [string range $group {*}$values] ,] {
+                    format %.5f [expr {[string trim $value] + $shift}]
+                }]
+                set group [string replace $group {*}$values [join $numbers ,]]
+                if {abs($shift) > abs($largest)} {
+                    set largest $shift
+                    set largest_arc "$pin $data_edge"
+                }
+                if {abs($shift) > 1.0} {
+                    utl::info FLW 987 [format "early %s arc of %s after the %s of %s moved by %.1f ps" \
+                        $data_edge $pin $type $related $shift]
+                    incr moved
+                }
+            }
+            lappend replacements [list $first $last $group]
+        }
+    }
+    foreach replacement [lsort -integer -decreasing -index 0 $replacements] {
+        lassign $replacement first last group
+        set text [string replace $text $first $last $group]
+    }
+    set model_file [open $early_model w]
+    puts -nonewline $model_file $text
+    close $model_file
+    utl::info FLW 958 [format "wrote %s, %d clock-to-output tables of %d moved by more than 1 ps, the most %.1f ps\
+        (%s)" $early_model $moved [expr {2 * [llength $replacements]}] $largest $largest_arc]
     exit
 }
 
@@ -245,39 +379,6 @@ set model_file [open $model w]
 puts -nonewline $model_file $text
 close $model_file
 utl::info FLW 954 "wrote $model"
-
-# Clock-to-output groups of a model, as a dict from output pin to a list of {related pin, timing type, first and
-# last character of the group}
-proc clocked_arcs {text} {
-    set closing {}
-    set stack {}
-    foreach brace [regexp -all -inline -indices {[{}]} $text] {
-        set position [lindex $brace 0]
-        if {[string index $text $position] eq "\{"} {
-            lappend stack $position
-        } else {
-            dict set closing [lindex $stack end] $position
-            set stack [lrange $stack 0 end-1]
-        }
-    }
-    set arcs {}
-    foreach {match pin} [regexp -all -inline -indices {\mpin\("([^"]+)"\) \{} $text] {
-        set pin_name [string range $text {*}$pin]
-        set pin_end [dict get $closing [lindex $match 1]]
-        set start [lindex $match 1]
-        while {[regexp -start $start -indices {\n[ \t]*timing\(\) \{} $text timing]
-               && [lindex $timing 1] < $pin_end} {
-            set group_start [lindex $timing 0]
-            set group_end [dict get $closing [lindex $timing 1]]
-            set start $group_end
-            set group [string range $text $group_start $group_end]
-            if {![regexp {timing_type : (rising_edge|falling_edge);} $group -> type]
-                || ![regexp {related_pin : "([^"]+)";} $group -> related]} continue
-            dict lappend arcs $pin_name [list $related $type $group_start $group_end]
-        }
-    }
-    return $arcs
-}
 
 # Early model
 # A Liberty arc has one delay table, so the early clock-to-output goes into a second library for early analysis
