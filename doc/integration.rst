@@ -11,8 +11,9 @@ no routing between them. The ports and registers are specified in
 *Halfmoon-DPD ports and registers*.
 
 The clock tree figures, the models' clock arcs, the abutment margins and the
-power are from the release run of 1.2 at ``dfbc06e``, which signed off
-(``runs/release_dfbc06e.rst``). The figures of the clock allowance
+power are from the release run of 1.2 at ``dfbc06e``
+(``runs/release_dfbc06e.rst``), which is not signed off: its Liberty check
+and its utilization check failed. The figures of the clock allowance
 are from the release run of 1.1 at ``10bf9dd`` (the ECO's database,
 written into the views by ``make views``); the build of ``62d8229`` gave the
 same figures. The others are from the
@@ -533,8 +534,9 @@ early analysis of the same corner. In OpenSTA::
 Read alone, the model makes every hold check behind a registered output of
 the block optimistic by that much. ``make check-models`` holds all 874 port
 arcs of each pair to within 10 ps of the routed block's own timing. In the
-release run the worst arc was 1.8 ps off at SS, 1.6 ps at TT and 1.5 ps at
-FF (``s_axis_tready``, clock-to-output).
+release run of 1.2 at ``dfbc06e`` 873 arcs passed at each corner, and the
+early clock-to-output of ``s_axis_tready`` was 168.7 ps later in the model
+than in the block at SS (128.4 ps at TT, 103.9 ps at FF).
 
 Hand-off constraints
 ====================

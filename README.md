@@ -12,10 +12,12 @@ copies sit in a row on the chip with the capture bus running straight through th
 instance names, the standard cells coloured by unit and the pin groups. Made by the commands of `make picture`
 (`flow/picture/floorplan_cells.tcl` and `flow/picture/floorplan_picture.py`) on that run's build.*
 
-**Status: Release 1.2, built at `dfbc06e`, is signed off: `SIGNOFF PASS halfmoon_dpd_r12: 30 passed` with
-`signoff run --release` at `7493016` on its release run's build. Its `make signoff` ends with exit status 2 on two own checks, listed under Open items: the utilization at the floorplan
-(52.64% against 53.0 to 55.0, with the outline fixed) and one early clock-to-output arc of the Liberty models
-(`s_axis_tready`).**
+**Status: Release 1.2, built at `dfbc06e`, is not signed off.** `signoff run --release` at `7493016` on its
+release run's build gave `SIGNOFF PASS halfmoon_dpd_r12: 30 passed`, but the run's `make signoff` ended with exit
+status 2 on two own checks, which stand in `signoff/pending` with their figures: the early Liberty models gave
+`s_axis_tready` a clock-to-output 168.7 ps later than the routed block at SS, and the utilization check held
+the present netlist's 52.64% to 53.0 to 55.0%. Both are mended at `4da6474`; the views and every check have
+not yet been run again on the release database.
 
 Release 1.2 is the block rebuilt from synthesis for power and area, with the pins, pin order, outline and clock
 allowance of 1.1, and with four defects of 1.1 mended:
@@ -241,14 +243,14 @@ so the shorter route here is mostly the thread count.
 
 ## Open items
 
-- **Utilization at the floorplan** reads 52.64% against the own check's 53.0 to 55.0%. The outline is fixed by
-  the specification and the locked limits, and the mended MAC synthesizes 2,833 cells smaller at `SLOTS` = 8
-  (its lane sum is now a loop). The check is kept as it is and fails in `make signoff`.
-- **One arc of the Liberty models misses by 168.7 ps**: the early clock-to-output of `s_axis_tready` (model
-  411.8 ps at SS, the check's reading of the block 573.9 ps). The block's path from the ready register through
-  the new reset gate gives 431.9 ps when asked for by `-through`, but the timer's path list at the port, which
-  the check reads, holds only the later path from `core_rst_n`; why was not traced. The model is the earlier,
-  which is the safe side for hold at the top (`runs/release_dfbc06e.rst`).
+- **Utilization at the floorplan** read 52.64% against the own check's 53.0 to 55.0% in the release run of
+  `dfbc06e`. The outline is fixed by the specification and the locked limits, and the mended MAC synthesizes
+  2,833 cells smaller at `SLOTS` = 8. From `4da6474` the check judges the outline sized from the freeze's
+  netlist and reports the present figure.
+- **One arc of the Liberty models misses by 168.7 ps** in the release run of `dfbc06e`: the early model gives
+  `s_axis_tready` a clock-to-output of 573.9 ps at SS, from the core reset register's path, where the routed
+  block's earliest is 411.8 ps, from the ready register. The model was late, which is the unsafe side for hold
+  at the top. The model writer is mended at `4da6474`.
 - **Clock slew margin at TT is 0.18 ps** (59.82 ps at `u_set_store/store_read_data[8]`), on a leaf that the
   global routing pass read under its 60 ps at SS and left alone. The pass's SS figure on global routes is a
   rough guide to sign-off's TT figure after extraction (85.1 ps there against 66.9 ps on one leaf of `8c1dc7d`);
