@@ -12,8 +12,10 @@ no routing between them. The ports and registers are specified in
 
 The clock tree figures, the models' clock arcs, the abutment margins and the
 power are from the release run of 1.2 at ``dfbc06e``
-(``runs/release_dfbc06e.rst``), which is not signed off: its Liberty check
-and its utilization check failed. The figures of the clock allowance
+(``runs/release_dfbc06e.rst``), whose views and checks ran again at
+``4da6474`` on the same database and signed off
+(``runs/release_dfbc06e_views.rst``); the models' figures are from those
+views. The figures of the clock allowance
 are from the release run of 1.1 at ``10bf9dd`` (the ECO's database,
 written into the views by ``make views``); the build of ``62d8229`` gave the
 same figures. The others are from the
@@ -64,7 +66,9 @@ Outline and pins
    * - Core
      - 1.08 um inside the outline on every side, 214.11 by 142.02 um
    * - Utilization at the floorplan
-     - 53.63% (``make check-utilization``)
+     - 53.59% of the core for the netlist at the RTL freeze, from which the
+       outline was sized; 52.64% for the netlist of 1.2
+       (``make check-utilization``)
    * - Row of eight, abutted
      - 1,730.16 by 144.18 um, instance pitch 216.27 um
    * - Signal layers used
@@ -521,7 +525,13 @@ at TT and 8.4 to 14.5 ps at FF on the views of ``b205290`` (the run record on
 early clock-to-output in the Liberty models), because in early analysis the
 timer loads every net with the low end of each cell pin's capacitance range.
 The early companion is the same model with the clock-to-output arcs of an
-early session in their place. Its library is named
+early session in their place. Where more than one register reaches an output,
+the latest arrival is the slowest register's, so the early session moves
+each of its clock-to-output tables by the earliest arrival less the latest.
+In this block that is ``s_axis_tready`` alone, reached by the sequencer's
+ready register and the core reset register, whose early arcs move by 163.5
+and 170.0 ps at SS, 125.2 and 129.5 ps at TT and 103.3 and 105.0 ps at FF
+(rise and fall); every other table moves by less than 1 ps. Its library is named
 ``halfmoon_dpd_<corner>_early`` and its cell ``halfmoon_dpd``, and every
 other arc is the same.
 
@@ -533,10 +543,10 @@ early analysis of the same corner. In OpenSTA::
 
 Read alone, the model makes every hold check behind a registered output of
 the block optimistic by that much. ``make check-models`` holds all 874 port
-arcs of each pair to within 10 ps of the routed block's own timing. In the
-release run of 1.2 at ``dfbc06e`` 873 arcs passed at each corner, and the
-early clock-to-output of ``s_axis_tready`` was 168.7 ps later in the model
-than in the block at SS (128.4 ps at TT, 103.9 ps at FF).
+arcs of each pair to within 10 ps of the routed block's own timing. On the
+views of 1.2 the worst arc is 1.6 ps off at SS and 1.5 ps at TT and FF
+(``s_axi_bresp[1]``, clock-to-output), and the early clock-to-output of
+``s_axis_tready`` 1.4 ps at SS.
 
 Hand-off constraints
 ====================

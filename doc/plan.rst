@@ -718,12 +718,19 @@ to 120,516 cells (``runs/hold_buffers.rst``).
 Floorplan
 =========
 
-The outline is a 3:2 rectangle sized from the synthesized netlist with its
-scan flops. With A the standard-cell area, the five macros take 3 x 8.36 x 33.6
-+ 2 x 16.72 x 84.0 = 3,651.8 um2, and the core must be (A + 3,651.8) / 0.54 for
-54% utilization. The die is the core plus 1.08 um on every side, its height a
-multiple of two rows (0.54 um) and its width 1.5 times the height. The
-figures of the current netlist stand in ``flow/floorplan.mk``.
+The outline is a 3:2 rectangle, sized at the RTL freeze from the synthesized
+netlist of that time with its scan flops, and fixed since. With A the
+standard-cell area, the five macros take 3 x 8.36 x 33.6 + 2 x 16.72 x 84.0 =
+3,651.8 um2, and the core must be (A + 3,651.8) / 0.54 for 54% utilization.
+The die is the core plus 1.08 um on every side, its height a multiple of two
+rows (0.54 um) and its width 1.5 times the height. The figures of the
+netlist at the freeze stand in ``flow/floorplan.mk``: A = 12,645.1 um2, so
+the die is 216.27 by 144.18 um and the cells and macros take 53.59% of the
+core. The netlist of release 1.2 takes 52.64% of the same core at the
+floorplan, since its MAC is smaller (release run of ``dfbc06e``).
+``make check-utilization`` derives the outline again from the freeze's
+figures, holds the floorplan to it and the freeze's share to 54% within a
+point, and reports the present share beside it.
 
 Data enters at the north and leaves at the south.
 

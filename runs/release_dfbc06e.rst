@@ -132,19 +132,19 @@ Misses
 fixed (the specification's outline and the locked limits, 31,170 to 31,190
 um2), and the synthesized netlist is 2,766 cells smaller than at ``8c1dc7d``,
 nearly all of it in the MAC, whose accumulator sum is now written as a loop
-over the lanes. The check stays as it is and fails.
+over the lanes. The check stayed as it was and failed. From ``4da6474`` it
+judges the outline sized from the freeze's netlist (``runs/release_dfbc06e_views.rst``).
 
 **Liberty models: one arc over 10 ps at each corner.** ``make check-models``::
 
     s_axis_tready            clock_to_output_min clk    rise      573.9     411.8     575.1     406.3   168.7 FAIL, over 10.0 ps
 
 ``s_axis_tready`` is now the ready register gated by the core reset register.
-A report in the routed block through the NOR that joins them gives 431.9 ps
-at SS (with the 5% early derate) from ``u_sequencer/ready$_SDFF_PN0_``, which is
-near the model's 411.8 ps, while the check's side of the block read only the
-path from ``core_rst_n`` (573.9 ps), as did a plain ``report_checks -to`` at the
-port. Why the timer's path list at the port leaves out the earlier path was
-not traced. The model is the earlier of the two, which is the safe side for
-hold at the top.
+The first two figures are the early model's and the block's, in that order:
+the model gave the later arrival, 573.9 ps, which is the core reset register's
+path, and the block's earliest, 411.8 ps, is the ready register's. The model
+was the late side, which is unsafe for hold at the top. This record first read
+the columns the other way round. The cause and its mend are in
+``runs/release_dfbc06e_views.rst``.
 
 Both misses make ``make signoff`` end with exit status 2.

@@ -309,3 +309,14 @@ area, standard cells and macros, with its utilization of the core.
      - 13,019 (sign-off), 113,414 cells
      - ``release_dfbc06e.rst``, ``scan_enable_and_leaf_slew.rst``; every sign-off check passed with ``--release``
        once the record row was committed; ``make`` exit 2 on the utilization and model own checks
+   * - ``4da6474``, release 1.2 views and checks
+     - ``make signoff`` on the release build of ``dfbc06e``, the clone moved to ``4da6474``: no stage ran, the views
+       were written again with the early model mend, and every check ran, the new utilization check included
+     - +6.07 (sign-off)
+     - 0
+     - +4.52 at FF with the allowance (sign-off)
+     - 0
+     - no routing
+     - 13,019 (sign-off), 113,414 cells
+     - ``release_dfbc06e_views.rst``; ``make`` exit 0 in 46.5 min, SIGNOFF PASS 28 passed with ``--record``; models
+       within 1.6 ps at every corner
