@@ -154,4 +154,13 @@ Every part passed:
 * ``make check-handoff-constraints``: both modes at SS, TT and FF within
   0.001 ps of sign-off.
 
-RELEASE_RESULTS
+``signoff run signoff/halfmoon_dpd_r12.toml --release`` then ran from a
+working copy of ``8394ed7`` beside the locked limits, its ``build/flow`` a
+link to the release build, and ended at 04:49:54, after about 15 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS halfmoon_dpd_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The commits after ``4da6474`` change records, documents, the README and
+``signoff/pending`` only.

@@ -14,8 +14,8 @@ instance names, the standard cells coloured by unit and the pin groups. Made by 
 
 **Status: Release 1.2 is signed off.** Its layout is the release run's of `dfbc06e`, and its views and every
 check ran again on that database at `4da6474`: `make signoff` ended with exit status 0 and
-`SIGNOFF PASS halfmoon_dpd_r12: 28 passed` with `--record`, and `signoff run --release` on that build passed
-(`runs/release_dfbc06e_views.rst`).
+`SIGNOFF PASS halfmoon_dpd_r12: 28 passed` with `--record`, and `signoff run --release` at `8394ed7` on that
+build ended `SIGNOFF PASS halfmoon_dpd_r12: 30 passed` (`runs/release_dfbc06e_views.rst`).
 
 Release 1.2 is the block rebuilt from synthesis for power and area, with the pins, pin order, outline and clock
 allowance of 1.1, and with four defects of 1.1 mended:
